@@ -1,0 +1,307 @@
+.. ===================================================================
+.. plan.rst  Implementation plan, floorplan and clocking
+.. ===================================================================
+
+====================================
+Rognac-SCE Implementation Plan
+====================================
+
+1 Design
+========
+
+Rognac-SCE is one cluster of a vision inference accelerator, which
+carries 16 of them. The cluster runs 3x3 and 1x1 convolution, stride 1
+or 2, on INT8 activations against INT8 weights that were pruned 2:4
+offline. The input channels were also permuted offline, and each core
+undoes the permutation on the fly with a byte crossbar. The cluster is
+six identical hardened core partitions (``sce_core``) under one top
+(``rognac_sce``).
+
+The block is closed on ASAP7 at 1.41 GHz (709 ps) at the SS corner
+(0.63 V, 100 C), on the yield-approved subset of the kit's cells. The
+planned size is 6 x 42,000 + 32,000 = 284,000 cells and 6 x 11 = 66
+SRAM macros. The ports, packets and registers are specified in the
+Rognac-SCE Interface Specification.
+
+2 Hierarchy
+===========
+
+Two levels are hardened. The units of each level are listed below.
+
+=====  ==================  ======================================================================
+Level  Module              Function
+=====  ==================  ======================================================================
+core   sce_core_wr         6-entry write queue, dispatch of the head entry, credit return
+core   sce_linebuf         eight 256x64 banks, write and read arbitration, 512-bit staged read
+core   sce_permtab         two 64-entry permutation tables, one-hot select of 16 entries
+core   sce_xbar            64-to-16 byte crossbar
+core   sce_wbank           two 256x128 weight banks and one 256x64 metadata bank
+core   sce_mac_col         metadata muxes, eight multipliers, adder tree, INT32 accumulator (x4)
+core   sce_seq             job sequencer: rows, groups, pixels, taps, cycles
+core   sce_core_res        credit-based result port
+top    sce_noc_rx          NoC input register, 8-entry input queue, credit return
+top    sce_distrib         packet decode, core-mask broadcast, per-core credits and registers
+top    sce_collect         result buffers, round robin, four requantization lanes, packers
+top    sce_noc_tx          4-flit out-flit queue, output register, out-credit counter
+top    sce_axil_regs       AXI4-Lite slave, registers, 64-entry scale table, interrupt
+both   wrappers            sce_sram_256x64, sce_sram_256x128, sce_clock_gate, sce_sync,
+                           sce_reset_sync, sce_clock_div2
+=====  ==================  ======================================================================
+
+The sizing parameter ``DENSE_CH`` (dense channels per MAC column per
+cycle) is a constant of ``sce_pkg``: planned 16, accepted 8, 16 or 32.
+At 16 each column takes 8 nonzeros per cycle, a core retires 32 nonzero
+MACs per cycle, and the weight read is 4 x 8 x 8 = 256 bits per cycle
+with 4 x 8 x 2 = 64 bits of metadata. At 8 the banks become 256x64 and
+256x32, and at 32 they become 256x256 and 256x128, so every setting
+keeps 11 macros per core.
+
+3 Core Data Flow
+================
+
+3.1 Operation
+-------------
+
+Bank b of the line buffer holds channels 8b to 8b+7 of four rows of a
+64-pixel strip, at bank address {slot, pixel}. One read of all eight
+banks (the staged read) gives the 64 channels of one pixel, and serves
+the four cycles of one tap. In cycle g the permutation table gives 16
+source indices (entries 16g to 16g+15), and the crossbar selects those
+16 bytes. Each MAC column picks 8 of the 16 bytes with its 2-bit
+metadata, one in each pair of nonzeros per group of four, multiplies
+them by its 8 weights and accumulates. A 3x3 output pixel over 64 input
+channels and four output channels therefore takes 9 x 4 = 36 cycles,
+and a 1x1 pixel takes 4.
+
+Rows stream into the four slots in order. A slot has a fill count, and
+the sequencer reads a row only once it is complete. The pixels of a row
+in its last use are released as the computation passes them, so the
+next row fills behind the computation, which a stride-2 job needs
+because it consumes two new rows per output row. The weight and
+metadata banks are split into two halves of 128 words, so the next pass
+loads while the current one runs. Job descriptors travel on the NoC
+behind the job's weights and table, so a job can never start on stale
+data.
+
+3.2 Pipeline
+------------
+
+Every stage below is one cycle of 709 ps.
+
+=====  ====================================================  =========================================================
+Stage  Registers at its end                                  Logic in the stage
+=====  ====================================================  =========================================================
+R0     bank address and enables (at the SRAM pins)           address generation, read and write arbitration
+R1     staged read, 512 bits                                 SRAM read (218 ps clock-to-output)
+R2     crossbar output 16 bytes, weights 256, metadata 64    AND-OR select from one-hot indices, weight SRAM read
+R3     multiplier operands, 4 x 8 pairs                      metadata 4-to-1 byte muxes
+R4     products as carry-save pairs                          radix-4 Booth partial products and their compression
+R5     column sums as carry-save pairs, 4 x 2 x 19 bits      sixteen rows reduced to two by 3:2 compressors
+R6     accumulators, 4 x INT32                               one 3:2 row and a 32-bit prefix adder, one-cycle loop
+=====  ====================================================  =========================================================
+
+No stage before R6 holds a carry-propagate adder. The column sum width is
+16 + log2(``DENSE_CH``/2), which is 19 bits at 16 and 20 at 32, so eight
+products of -128 x -128 (2^14 each) sum without overflow. The kit's half
+adder exists only below x1 and is not approved, and its full adder FAx1
+costs about 106 ps a level at SS in LVT. The compressor rows are
+therefore written as XOR2 and majority functions, which map to XOR2x1
+and MAJx2 at about 80 ps a level.
+
+4 Top Data Flow
+===============
+
+A data flit is sampled at the north pins and written into a core's line
+buffer six edges later when no bank conflict holds it. The edges and
+the places of their registers are given below.
+
+====  =========================================  ===============================
+Edge  Register                                   Place
+====  =========================================  ===============================
+1     NoC input register                         band, under the north pins
+2     input queue head and packet decode         band, centre
+3     per-core output register (distributor)     band, above the core's column
+4     core write queue head                      core, at its north pins
+5     bank write staging                         core, at the bank pins
+6     SRAM write                                 bank
+====  =========================================  ===============================
+
+The input queue holds 8 flits, which is the router's credit pool. Each
+core's write queue holds 6 entries, two more than its four-cycle credit
+loop, so one core can take one flit per cycle. Results leave a core
+through a credit port into a two-entry buffer in the collector, which
+serves the cores round robin, requantizes in four lanes over three
+stages and packs four INT8 results of one core, row and group per flit.
+
+5 Clocks, Resets and Modes
+==========================
+
+5.1 Clocks
+----------
+
+``clk`` enters at the centre of the north edge and clocks the cores,
+the NoC port, the distributor and the collector. ``clk_axi`` is ``clk``
+passed by a clock gate on every other cycle, with a toggle register as
+the enable. It is defined at the gate's output as a generated clock with
+edges 1, 2 and 5 of ``clk``, so both clocks share one root and one tree,
+and every path between them is a timed synchronous path. The toggle
+register also drives ``axi_clk_phase``. An event passed from ``clk`` to
+``clk_axi`` stays set until the AXI side acknowledges it, and a strobe
+passed the other way is qualified with the phase so that it acts in one
+``clk`` cycle. In ``shift`` the gate is held open by ``test_mode`` and no
+``clk_axi`` is defined.
+
+5.2 Resets
+----------
+
+``rst_n`` passes a two-stage synchronizer and is then used
+synchronously, with one more register to each core. ``axi_rst_n`` is
+asserted asynchronously and released through a two-stage synchronizer
+on ``clk``. Both have a minimum length of 8 ``clk`` cycles: ``rst_n``
+needs two synchronizer stages, the core register and one active edge in
+the cores (4 cycles), and ``axi_rst_n`` must cover one full ``clk_axi``
+cycle of the AXI master's own reset after the two release stages, which
+with the divider's phase takes up to 7 cycles. The effect of each reset
+alone is given in the interface specification.
+
+5.3 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, every clock gate is open through its test-enable
+pin, ``clk`` runs at 100 MHz, and the asynchronous reset is held off by
+``test_mode``. Scan is full scan with clock gating: eight chains per
+core and four at the top, 52 in all. ASAP7 has no scan flop with an
+asynchronous reset, so the AXI domain's resettable registers get a scan
+mux in front of an asynchronous-reset flop, and every other register is
+a plain or synchronously reset scan flop.
+
+6 Approved Cells
+================
+
+The foundry's yield qualification approves only part of the kit. The
+list is derived from the installed kit at build time, by removal only,
+in every Vt (R, L, SL and SRAM). It removes every cell below x1 (names
+with ``xp``), every AOI or OAI cell with a three-input term, and every
+SLVT flop, latch and clock gate. Tap, filler and decap cells stay.
+Because HB1xp67 to HB4xp67 are removed, hold repair uses BUFx2 and
+larger. SLVT cells may make up at most 35% of the standard cells of each
+level.
+
+7 Floorplan
+===========
+
+7.1 Core
+--------
+
+The core is sized at 56% utilization, counted as standard cells, taps
+and macros over the core area. The first estimate was 42,000 cells at
+about 0.157 um2 each with scan, tree and repair (6,600 um2), plus
+9,129 um2 of macros, which gives 28,100 um2, or about 158 x 178 um. The
+figure per cell is replaced by the measured one after synthesis (section
+7.3).
+
+The fakeram macros have all their pins on one vertical edge on M4 and
+block M1 to M4, so they stand in columns with their pins toward the
+logic, and M5 and M6 cross them. Each column is 168 um of abutted
+macros. The columns are listed below.
+
+======  ===============  =====================================  ========================================
+Column  Position         Macros (pins facing)                   Logic beside it
+======  ===============  =====================================  ========================================
+A       west edge        line buffer banks 0 to 3 (east)        L1: staging, crossbar, permutation table
+B       after L1         line buffer banks 4 to 7 (west)        L1
+C       back to back     weight banks 0 and 1 (east)            L2: metadata muxes, MAC columns,
+        with B                                                  sequencer, result port
+D       east edge        metadata bank (west)                   L2
+======  ===============  =====================================  ========================================
+
+The activation path thus sits between the eight line buffer banks, and
+the 128-bit crossbar output crosses columns B and C on M6 into the MAC
+array, which faces the weight and metadata banks. The write and result
+ports are on the north edge on M5, the scan ports on the south edge,
+and the clock pin is at the centre of the north edge. The core's grid
+runs on M1 to M6 with its supply pins on M6 and no ring.
+
+7.2 Top
+-------
+
+The top outline is landscape, about 502 x 406 um. The cores stand in
+two rows of three, all in R0, with plain 12 um channels between them and
+a band about 36 um high along the north edge for the top logic. The band
+carries all horizontal top wiring except the lower row's, because M6
+cannot cross the cores and M8 carries power. The buses of the lower row
+run straight down on M7 over the upper core of the same column to the
+lower core's north pins in the middle channel. The channels hold
+routing, power, repeaters and clock buffers only, and their rows get
+taps placed by script. A BUFx24 driving 175 um of M7 gives about 75 ps
+of slew at TT against the 60 ps limit, so each lower core's clock gets a
+buffer in the middle channel.
+
+The NoC pins and the clock are on the north edge, the scan pins on the
+south edge, and AXI, ``axi_rst_n``, ``irq`` and ``axi_clk_phase`` on the
+band's part of the west edge. The top routes signals up to M7 and
+crosses the cores on M7 only. Its grid uses M8 and M9 for straps, with
+vias through M7 onto the cores' M6 pins, and its supply pins on M9.
+
+7.3 Measured Sizes
+------------------
+
+The sizes measured on the layouts are recorded in the run records
+(runs/) and the README, together with the run that produced them.
+
+8 Timing Budget
+===============
+
+Setup is timed at SS with maximum RC, hold at FF with minimum RC, with
+5% OCV on cells and nets, 21 ps setup and 8 ps hold uncertainty. A
+register-to-register stage has 709 - 21 = 688 ps before OCV. Placement
+is judged at 5% of the period, so a placed stage must show at least
+-35 ps with scan flops, clock gates, derates and uncertainty in. The
+budgets inside the block are given below.
+
+=================================  ==========================================================
+Path                               Budget inside the block
+=================================  ==========================================================
+NoC input to its register          709 - 461 - 21 = 227 ps, less setup and the input buffer
+NoC register to output             227 ps, less clock-to-output and the output buffer
+AXI4-Lite, both ways               1,418 - 638 - 21 = 759 ps
+Interrupt and phase outputs        709 - 320 - 21 = 368 ps
+SRAM read into the staged register 218 ps x 1.10 = 240 ps, leaving about 400 ps of wire and setup
+=================================  ==========================================================
+
+The NoC registers therefore sit within about 30 um of their pins, and
+the band's tree keeps them within 30 ps of their mean arrival. SRAM hold
+needs about 55 ps at FF, which is met with delay buffers at the macro
+pins. The core's port budgets follow from the top's stage plan: each
+write-port input comes from a band register through one M7 wire of up
+to 210 um, and each result output goes to a band register over the same
+distance.
+
+9 Power and IR Drop
+===================
+
+For IR analysis each 256x64 macro draws 3 mW and each 256x128 macro
+5 mW, added to the fakeram Liberty's own placeholder energy (about
+3.9 mW per macro at 1.41 GHz), so the reported drop is conservative. The
+3% static drop limit is shared as 1.5% within the core and 1.5% within
+the top, since the drops of the two levels add.
+
+10 Verification and Sign-off
+============================
+
+The self-checking testbench of ``rognac_sce`` is written from the
+interface specification, against a reference model. Its workload run
+keeps all six cores busy on one 3x3 stride-1 job of at least four
+output rows with broadcast input, and measures the nonzero MACs retired
+per core per cycle from each core's first result to its last. The goal
+is 95% of 2 x ``DENSE_CH``, which is 30.4 at 16.
+
+Each level is signed off by the sign-off command with its own
+configuration in signoff/, the core first and then the top with six
+core macros and their LEF, GDS and Liberty. The project's own scripts
+measure what the command does not: the approved cell list and that
+every instance is on it, the SLVT share of each level, core utilization
+and channel widths, pin sides and macro orientation, a scan shift
+simulation through all 52 chains, a four-state reset check, the
+flit-to-line-buffer latency and flat timing across the hierarchy.
