@@ -18,6 +18,7 @@ package sce_pkg;
   // Flit widths
   localparam int IN_FLIT_BITS  = 256;
   localparam int OUT_FLIT_BITS = 128;
+  localparam int OUT_HEAD_BITS = 30;
 
   // Packet types
   localparam logic [2:0] PKT_LINE   = 3'd0;

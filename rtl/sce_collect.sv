@@ -1,0 +1,275 @@
+// ===================================================================
+// sce_collect.sv  Result arbitration, requantization and packing
+// ===================================================================
+
+module sce_collect
+  import sce_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst_n,
+
+  input  logic [NUM_CORES-1:0]                   res_valid,
+  input  logic [NUM_CORES-1:0][127:0]            res_data,
+  input  logic [NUM_CORES-1:0][3:0]              res_group,
+  input  logic [NUM_CORES-1:0][7:0]              res_row,
+  input  logic [NUM_CORES-1:0][5:0]              res_x,
+  input  logic [NUM_CORES-1:0]                   res_mode,
+  input  logic [NUM_CORES-1:0]                   res_row_end,
+  input  logic [NUM_CORES-1:0]                   res_job_end,
+  output logic [NUM_CORES-1:0]                   res_credit,
+
+  output logic [3:0]                             scale_group,
+  input  logic [3:0][21:0]                       scale_entry,
+
+  output logic                                   packet_valid,
+  input  logic                                   packet_ready,
+  output logic [OUT_HEAD_BITS-1:0]               packet_head,
+  output logic [OUT_FLIT_BITS-1:0]               packet_data
+);
+
+  localparam int RESULT_BITS = 128 + 4 + 8 + 6 + 3;
+
+  // =================================================================
+  // Result buffers
+  // =================================================================
+
+  logic [NUM_CORES-1:0]                  buffer_valid;
+  logic [NUM_CORES-1:0][RESULT_BITS-1:0] buffer_head;
+  logic [NUM_CORES-1:0]                  buffer_pop;
+
+  for (genvar core = 0; core < NUM_CORES; core++) begin : gen_buffer
+    sce_result_buffer #(
+      .WIDTH (RESULT_BITS)
+    ) u_buffer (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .push      (res_valid[core]),
+      .push_data ({res_data[core], res_group[core], res_row[core], res_x[core],
+                   res_mode[core], res_row_end[core], res_job_end[core]}),
+      .credit    (res_credit[core]),
+      .valid     (buffer_valid[core]),
+      .head_data (buffer_head[core]),
+      .pop       (buffer_pop[core])
+    );
+  end
+
+  // =================================================================
+  // Round-robin arbiter
+  // =================================================================
+
+  logic                 advance;
+  logic [2:0]           last_grant;
+  logic [NUM_CORES-1:0] after_last;
+  logic                 grant_valid;
+  logic [2:0]           grant;
+
+  always_comb begin
+    for (int core = 0; core < NUM_CORES; core++) begin
+      after_last[core] = (3'(core) > last_grant);
+    end
+  end
+
+  always_comb begin
+    grant = '0;
+    for (int core = NUM_CORES - 1; core >= 0; core--) begin
+      if (buffer_valid[core]) begin
+        grant = 3'(core);
+      end
+    end
+    for (int core = NUM_CORES - 1; core >= 0; core--) begin
+      if (buffer_valid[core] & after_last[core]) begin
+        grant = 3'(core);
+      end
+    end
+  end
+
+  assign grant_valid = advance & (buffer_valid != '0);
+
+  always_comb begin
+    for (int core = 0; core < NUM_CORES; core++) begin
+      buffer_pop[core] = grant_valid & (grant == 3'(core));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant <= 3'(NUM_CORES - 1);
+    end else if (grant_valid) begin
+      last_grant <= grant;
+    end
+  end
+
+  // =================================================================
+  // Issue
+  // =================================================================
+
+  logic [127:0] issue_data;
+  logic [3:0]   issue_group;
+  logic [7:0]   issue_row;
+  logic [5:0]   issue_x;
+  logic         issue_mode;
+  logic         issue_row_end;
+  logic         issue_job_end;
+
+  assign {issue_data, issue_group, issue_row, issue_x,
+          issue_mode, issue_row_end, issue_job_end} = buffer_head[grant];
+
+  assign scale_group = issue_group;
+
+  // Slot of the next result in each core's open flit, counted at issue
+  logic [NUM_CORES-1:0][1:0] open_slot;
+  logic [1:0]                issue_slot;
+  logic                      issue_emit;
+
+  assign issue_slot = open_slot[grant];
+  assign issue_emit = issue_mode | issue_row_end | issue_job_end | (issue_slot == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_slot <= '0;
+    end else if (grant_valid) begin
+      open_slot[grant] <= issue_emit ? 2'd0 : issue_slot + 1'b1;
+    end
+  end
+
+  // =================================================================
+  // Stage 0 register
+  // =================================================================
+
+  logic                  stage0_valid;
+  logic [2:0]            stage0_core;
+  logic [3:0][31:0]      stage0_acc;
+  logic [3:0][15:0]      stage0_scale;
+  logic [3:0][5:0]       stage0_shift;
+  logic [3:0]            stage0_group;
+  logic [7:0]            stage0_row;
+  logic [5:0]            stage0_x;
+  logic                  stage0_mode;
+  logic                  stage0_row_end;
+  logic                  stage0_job_end;
+  logic [1:0]            stage0_slot;
+  logic                  stage0_emit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage0_valid <= 1'b0;
+    end else if (advance) begin
+      stage0_valid <= grant_valid;
+    end
+  end
+
+  // INT32 results pass the lanes with scale 1 and shift 0
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      stage0_core    <= grant;
+      stage0_acc     <= issue_data;
+      stage0_group   <= issue_group;
+      stage0_row     <= issue_row;
+      stage0_x       <= issue_x;
+      stage0_mode    <= issue_mode;
+      stage0_row_end <= issue_row_end;
+      stage0_job_end <= issue_job_end;
+      stage0_slot    <= issue_slot;
+      stage0_emit    <= issue_emit;
+      for (int lane = 0; lane < 4; lane++) begin
+        stage0_scale[lane] <= issue_mode ? 16'd1 : scale_entry[lane][15:0];
+        stage0_shift[lane] <= issue_mode ? 6'd0 : scale_entry[lane][21:16];
+      end
+    end
+  end
+
+  // =================================================================
+  // Requantization lanes
+  // =================================================================
+
+  logic [3:0][31:0] lane_result;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
+    sce_requant_lane u_lane (
+      .clk     (clk),
+      .advance (advance),
+      .acc     (stage0_acc[lane]),
+      .scale   (stage0_scale[lane]),
+      .shift   (stage0_shift[lane]),
+      .mode    (stage0_mode),
+      .result  (lane_result[lane])
+    );
+  end
+
+  // =================================================================
+  // Side pipeline next to the lanes
+  // =================================================================
+
+  localparam int SIDE_BITS = 3 + 4 + 8 + 6 + 1 + 1 + 1 + 2 + 1;
+
+  logic [2:0][SIDE_BITS-1:0] side;
+  logic [2:0]                side_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_valid <= '0;
+    end else if (advance) begin
+      side_valid <= {side_valid[1:0], stage0_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      side[0] <= {stage0_core, stage0_group, stage0_row, stage0_x, stage0_mode,
+                  stage0_row_end, stage0_job_end, stage0_slot, stage0_emit};
+      side[1] <= side[0];
+      side[2] <= side[1];
+    end
+  end
+
+  logic       result_valid;
+  logic [2:0] result_core;
+  logic [3:0] result_group;
+  logic [7:0] result_row;
+  logic [5:0] result_x;
+  logic       result_mode;
+  logic       result_row_end;
+  logic       result_job_end;
+  logic [1:0] result_slot;
+  logic       result_emit;
+
+  assign result_valid = side_valid[2];
+  assign {result_core, result_group, result_row, result_x, result_mode,
+          result_row_end, result_job_end, result_slot, result_emit} = side[2];
+
+  // =================================================================
+  // Packing and output
+  // =================================================================
+
+  logic [5:0] packet_x;
+
+  sce_out_packer u_packer (
+    .clk         (clk),
+    .load        (result_valid & advance),
+    .emit        (result_emit),
+    .core        (result_core),
+    .slot        (result_slot),
+    .x           (result_x),
+    .mode        (result_mode),
+    .values      (lane_result),
+    .packet_data (packet_data),
+    .packet_x    (packet_x)
+  );
+
+  // The whole pipeline holds while a finished flit waits for room in the out-flit queue
+  assign packet_valid = result_valid & result_emit;
+  assign advance      = ~packet_valid | packet_ready;
+
+  always_comb begin
+    packet_head        = '0;
+    packet_head[2:0]   = result_core;
+    packet_head[3]     = result_mode;
+    packet_head[7:4]   = result_group;
+    packet_head[15:8]  = result_row;
+    packet_head[21:16] = packet_x;
+    packet_head[26:24] = 3'(result_slot) + 3'd1;
+    packet_head[28]    = result_row_end;
+    packet_head[29]    = result_job_end;
+  end
+
+endmodule

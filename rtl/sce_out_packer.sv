@@ -1,0 +1,65 @@
+// ===================================================================
+// sce_out_packer.sv  Packs INT8 results four to an output flit
+// ===================================================================
+
+module sce_out_packer
+  import sce_pkg::*;
+(
+  input  logic                     clk,
+
+  input  logic                     load,
+  input  logic                     emit,
+  input  logic [2:0]               core,
+  input  logic [1:0]               slot,
+  input  logic [5:0]               x,
+  input  logic                     mode,
+  input  logic [3:0][31:0]         values,
+
+  output logic [OUT_FLIT_BITS-1:0] packet_data,
+  output logic [5:0]               packet_x
+);
+
+  logic [31:0] stored  [NUM_CORES][3];
+  logic [5:0]  first_x [NUM_CORES];
+  logic [31:0] bytes_word;
+
+  assign bytes_word = {values[3][7:0], values[2][7:0], values[1][7:0], values[0][7:0]};
+
+  // =================================================================
+  // Partial flit storage
+  // =================================================================
+
+  // Slot 3 always completes a flit, so only slots 0 to 2 are stored
+  always_ff @(posedge clk) begin
+    if (load & ~emit) begin
+      for (int position = 0; position < 3; position++) begin
+        if (slot == 2'(position)) begin
+          stored[core][position] <= bytes_word;
+        end
+      end
+      if (slot == 2'd0) begin
+        first_x[core] <= x;
+      end
+    end
+  end
+
+  // =================================================================
+  // Flit assembly
+  // =================================================================
+
+  always_comb begin
+    packet_x    = (slot == 2'd0) ? x : first_x[core];
+    packet_data = '0;
+    if (mode) begin
+      packet_data = values;
+    end else begin
+      for (int position = 0; position < 3; position++) begin
+        if (2'(position) < slot) begin
+          packet_data[32*position +: 32] = stored[core][position];
+        end
+      end
+      packet_data[32*slot +: 32] = bytes_word;
+    end
+  end
+
+endmodule
