@@ -1,0 +1,142 @@
+# ===================================================================
+# flat_timing.tcl  Flat setup and hold across the hierarchy
+# ===================================================================
+
+# One corner a session: with several loaded, the divided AXI clock takes
+# the slow corner's latency up to its divider at the fast corner too.
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    puts "FLAT FAIL: $name is not set"
+    exit 1
+  }
+  return $default
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    puts "FLAT FAIL: $path not found"
+    exit 1
+  }
+  return $path
+}
+
+set corner      [setting FLAT_CORNER slow]
+set top         [setting FLAT_TOP rognac_sce]
+set block       [setting FLAT_BLOCK sce_core]
+set report_file [setting FLAT_REPORT build/checks/flat_timing_$corner.txt]
+file mkdir [file dirname $report_file]
+
+if {$corner eq "slow"} {
+  set lib_corner SS
+  set judged     max
+} elseif {$corner eq "fast"} {
+  set lib_corner FF
+  set judged     min
+} else {
+  puts "FLAT FAIL: corner $corner is neither slow nor fast"
+  exit 1
+}
+
+# -------------------------------------------------------------------
+# Libraries
+# -------------------------------------------------------------------
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*.lib*]]
+    if {$found eq ""} {
+      puts "FLAT FAIL: no $group $vt $lib_corner library"
+      exit 1
+    }
+    lappend libraries [lindex $found end]
+  }
+}
+
+# The SRAM views have one corner only, so both sessions read the same file
+lappend libraries $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
+foreach library $libraries {
+  read_liberty [need_file $library]
+}
+
+# -------------------------------------------------------------------
+# Netlists and parasitics
+# -------------------------------------------------------------------
+
+set corner_key [string toupper $corner]
+read_verilog [need_file [setting FLAT_BLOCK_NETLIST]]
+read_verilog [need_file [setting FLAT_TOP_NETLIST]]
+link_design $top
+
+read_spef [need_file [setting FLAT_TOP_SPEF_$corner_key]]
+set block_spef [need_file [setting FLAT_BLOCK_SPEF_$corner_key]]
+set instances [get_cells -hierarchical -filter "ref_name == $block"]
+if {[llength $instances] == 0} {
+  puts "FLAT FAIL: no instance of $block in $top"
+  exit 1
+}
+foreach instance $instances {
+  read_spef -path [get_full_name $instance] $block_spef
+}
+
+# -------------------------------------------------------------------
+# Constraints
+# -------------------------------------------------------------------
+
+foreach sdc [setting FLAT_SDC] {
+  read_sdc [need_file $sdc]
+}
+set_propagated_clock [all_clocks]
+
+# -------------------------------------------------------------------
+# Reports
+# -------------------------------------------------------------------
+
+report_parasitic_annotation > $report_file.annotation
+set unannotated 0
+set annotation [open $report_file.annotation]
+foreach line [split [read $annotation] "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} [string trim $line] -> count]} {
+    incr unannotated $count
+  }
+}
+close $annotation
+
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance} -digits 1 > $report_file.max
+report_checks -path_delay min -group_path_count 5 -fields {slew capacitance} -digits 1 > $report_file.min
+
+set output [open $report_file w]
+set passed 1
+foreach min_max {max min} check {setup hold} {
+  set slack [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+  set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
+  set line [format "FLAT %-4s %-5s worst %9.1f ps  total %11.1f ps" $corner $check $slack $tns]
+  if {$min_max eq $judged} {
+    append line "  judged"
+    if {$slack < 0} {
+      set passed 0
+    }
+  }
+  puts $line
+  puts $output $line
+}
+
+set cells [llength [get_cells -hierarchical *]]
+set line [format "FLAT %-4s cells %d, %d copies of %s, %d drivers not fully annotated" \
+  $corner $cells [llength $instances] $block $unannotated]
+puts $line
+puts $output $line
+if {$unannotated > 0} {
+  set passed 0
+}
+
+set verdict [expr {$passed ? "FLAT PASS $corner" : "FLAT FAIL $corner"}]
+puts $verdict
+puts $output $verdict
+close $output
+exit [expr {$passed ? 0 : 1}]
