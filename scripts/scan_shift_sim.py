@@ -633,7 +633,7 @@ class Design:
                 inner_length, inner_inversion, inner_registers, inner_faults = self.trace(master, inner)
                 length += inner_length
                 inversion ^= inner_inversion
-                registers += ["%s/%s" % (instance, register) for register in inner_registers]
+                registers += ["%s::%s" % (instance, register) for register in inner_registers]
                 faults += ["%s: %s" % (instance, fault) for fault in inner_faults]
                 net = pinmap.get("scan_in[%d]" % inner if match.group(1) else "scan_in")
                 if net is None:
@@ -688,7 +688,7 @@ class Design:
             if cell and cell.state:
                 found.append(instance)
             elif master in self.modules:
-                found += ["%s/%s" % (instance, inner) for inner in self.registers(master)]
+                found += ["%s::%s" % (instance, inner) for inner in self.registers(master)]
         return found
 
 
@@ -822,21 +822,20 @@ endmodule
 # Command line
 # ===================================================================
 
-def read_order_lengths(path):
-    """Chain order file: one register a line, chains separated by lines that start with 'chain'."""
-    lengths = {}
-    chain = None
+def read_order(path):
+    """Stitch order: chain, position and instance on each line."""
+    chains = {}
     with open(path) as handle:
         for line in handle:
             words = line.split()
-            if not words or words[0].startswith("#"):
+            if len(words) < 3 or words[0].startswith("#"):
                 continue
-            if words[0].lower() == "chain":
-                chain = int(words[1])
-                lengths[chain] = 0
-            elif chain is not None:
-                lengths[chain] += 1
-    return lengths
+            chains.setdefault(int(words[0]), []).append((int(words[1]), words[2]))
+    return {chain: [name for position, name in sorted(entries)] for chain, entries in chains.items()}
+
+
+def plain_name(name):
+    return name[1:] if name.startswith("\\") else name
 
 
 def main():
@@ -882,7 +881,7 @@ def main():
         lengths.append(length)
         inversions.append(inversion)
         on_chain.update(registers)
-        if any("/" not in register for register in registers):
+        if any("::" not in register for register in registers):
             own_chains += 1
         faults += ["chain %d: %s" % (chain, fault) for fault in chain_faults[:5]]
         print("trace chain %2d  length %5d  inversions %d  %s" % (
@@ -897,11 +896,24 @@ def main():
     if len(on_chain) != sum(lengths):
         faults.append("a register is on two chains")
 
+    # Own registers in shift order must follow the stitch order file
     if options.order:
-        expected = read_order_lengths(options.order)
-        for chain, length in expected.items():
-            if chain < chains and lengths[chain] != length:
-                faults.append("chain %d has %d registers, the order file %d" % (chain, lengths[chain], length))
+        if not os.path.isfile(options.order):
+            faults.append("order file %s not found" % options.order)
+        else:
+            traced = []
+            for chain in range(chains):
+                registers = design.trace(options.top, chain)[2]
+                traced.append([plain_name(name) for name in reversed(registers) if "::" not in name])
+            for chain, names in sorted(read_order(options.order).items()):
+                match = [index for index, listed in enumerate(traced) if names and names[0] in listed]
+                if not match:
+                    faults.append("order chain %d (%s first) is on no traced chain" % (chain, names[0] if names else "empty"))
+                elif traced[match[0]] != names:
+                    faults.append("order chain %d differs from scan_out[%d] (%d against %d registers)"
+                                  % (chain, match[0], len(names), len(traced[match[0]])))
+                else:
+                    print("order chain %2d matches scan_out[%d], %d registers" % (chain, match[0], len(names)))
 
     if faults:
         for fault in faults:
