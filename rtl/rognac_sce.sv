@@ -58,6 +58,7 @@ module rognac_sce
   logic rst_sync_n;
   logic axi_rst_sync_n;
   logic clk_axi;
+  logic phase;
 
   sce_sync u_rst_sync (
     .clk      (clk),
@@ -73,11 +74,12 @@ module rognac_sce
   );
 
   sce_clock_div2 u_clock_div2 (
-    .clk       (clk),
-    .rst_n     (rst_sync_n),
-    .test_mode (test_mode),
-    .clk_axi   (clk_axi),
-    .phase     (axi_clk_phase)
+    .clk        (clk),
+    .rst_n      (rst_sync_n),
+    .test_mode  (test_mode),
+    .clk_axi    (clk_axi),
+    .phase      (phase),
+    .phase_port (axi_clk_phase)
   );
 
   // =================================================================
@@ -198,6 +200,7 @@ module rognac_sce
   sce_collect u_collect (
     .clk          (clk),
     .rst_n        (rst_sync_n),
+    .scan_en      (scan_en),
     .res_valid    (res_valid),
     .res_data     (res_data),
     .res_group    (res_group),
@@ -237,7 +240,7 @@ module rognac_sce
   sce_axil_regs u_regs (
     .clk           (clk),
     .rst_n         (rst_sync_n),
-    .phase         (axi_clk_phase),
+    .phase         (phase),
     .clk_axi       (clk_axi),
     .axi_rst_n     (axi_rst_sync_n),
     .scan_en       (scan_en),

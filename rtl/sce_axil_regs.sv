@@ -240,8 +240,13 @@ module sce_axil_regs
   logic [9:0]  read_word;
   logic [31:0] read_value;
 
-  assign read_word   = s_axi_araddr[11:2];
   assign s_axi_rresp = 2'b00;
+
+  // The address is taken as arready rises, a cycle before the handshake, because the
+  // master holds it from then on and the port delay leaves too little time for the decode
+  always_ff @(posedge clk_axi) begin
+    read_word <= s_axi_araddr[11:2];
+  end
 
   always_comb begin
     read_value = '0;

@@ -7,6 +7,7 @@ module sce_collect
 (
   input  logic                                   clk,
   input  logic                                   rst_n,
+  input  logic                                   scan_en,
 
   input  logic [NUM_CORES-1:0]                   res_valid,
   input  logic [NUM_CORES-1:0][127:0]            res_data,
@@ -158,23 +159,31 @@ module sce_collect
     end
   end
 
+  // The data stages run on a clock gated by advance, which keeps hold muxes off the lane paths
+  logic pipeline_clk;
+
+  sce_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
   // INT32 results pass the lanes with scale 1 and shift 0
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      stage0_core    <= grant;
-      stage0_acc     <= issue_data;
-      stage0_group   <= issue_group;
-      stage0_row     <= issue_row;
-      stage0_x       <= issue_x;
-      stage0_mode    <= issue_mode;
-      stage0_row_end <= issue_row_end;
-      stage0_job_end <= issue_job_end;
-      stage0_slot    <= issue_slot;
-      stage0_emit    <= issue_emit;
-      for (int lane = 0; lane < 4; lane++) begin
-        stage0_scale[lane] <= issue_mode ? 16'd1 : scale_entry[lane][15:0];
-        stage0_shift[lane] <= issue_mode ? 6'd0 : scale_entry[lane][21:16];
-      end
+  always_ff @(posedge pipeline_clk) begin
+    stage0_core    <= grant;
+    stage0_acc     <= issue_data;
+    stage0_group   <= issue_group;
+    stage0_row     <= issue_row;
+    stage0_x       <= issue_x;
+    stage0_mode    <= issue_mode;
+    stage0_row_end <= issue_row_end;
+    stage0_job_end <= issue_job_end;
+    stage0_slot    <= issue_slot;
+    stage0_emit    <= issue_emit;
+    for (int lane = 0; lane < 4; lane++) begin
+      stage0_scale[lane] <= issue_mode ? 16'd1 : scale_entry[lane][15:0];
+      stage0_shift[lane] <= issue_mode ? 6'd0 : scale_entry[lane][21:16];
     end
   end
 
@@ -186,8 +195,7 @@ module sce_collect
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
     sce_requant_lane u_lane (
-      .clk     (clk),
-      .advance (advance),
+      .clk     (pipeline_clk),
       .acc     (stage0_acc[lane]),
       .scale   (stage0_scale[lane]),
       .shift   (stage0_shift[lane]),
@@ -213,13 +221,11 @@ module sce_collect
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      side[0] <= {stage0_core, stage0_group, stage0_row, stage0_x, stage0_mode,
-                  stage0_row_end, stage0_job_end, stage0_slot, stage0_emit};
-      side[1] <= side[0];
-      side[2] <= side[1];
-    end
+  always_ff @(posedge pipeline_clk) begin
+    side[0] <= {stage0_core, stage0_group, stage0_row, stage0_x, stage0_mode,
+                stage0_row_end, stage0_job_end, stage0_slot, stage0_emit};
+    side[1] <= side[0];
+    side[2] <= side[1];
   end
 
   logic       result_valid;

@@ -116,9 +116,13 @@ module sce_noc_tx
 
   assign sent_head = queue_head[read_index];
 
-  always_comb begin
-    for (int core = 0; core < NUM_CORES; core++) begin
-      job_done[core] = pop & sent_head[JOB_END_BIT] & (sent_head[2:0] == 3'(core));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_done <= '0;
+    end else begin
+      for (int core = 0; core < NUM_CORES; core++) begin
+        job_done[core] <= pop & sent_head[JOB_END_BIT] & (sent_head[2:0] == 3'(core));
+      end
     end
   end
 

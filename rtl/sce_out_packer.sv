@@ -31,14 +31,16 @@ module sce_out_packer
 
   // Slot 3 always completes a flit, so only slots 0 to 2 are stored
   always_ff @(posedge clk) begin
-    if (load & ~emit) begin
-      for (int position = 0; position < 3; position++) begin
-        if (slot == 2'(position)) begin
-          stored[core][position] <= bytes_word;
+    for (int index = 0; index < NUM_CORES; index++) begin
+      if (load & ~emit & (core == 3'(index))) begin
+        for (int position = 0; position < 3; position++) begin
+          if (slot == 2'(position)) begin
+            stored[index][position] <= bytes_word;
+          end
         end
-      end
-      if (slot == 2'd0) begin
-        first_x[core] <= x;
+        if (slot == 2'd0) begin
+          first_x[index] <= x;
+        end
       end
     end
   end
@@ -47,15 +49,29 @@ module sce_out_packer
   // Flit assembly
   // =================================================================
 
+  logic [31:0] core_stored  [3];
+  logic [5:0]  core_first_x;
+
   always_comb begin
-    packet_x    = (slot == 2'd0) ? x : first_x[core];
+    core_stored  = '{default: '0};
+    core_first_x = '0;
+    for (int index = 0; index < NUM_CORES; index++) begin
+      if (core == 3'(index)) begin
+        core_stored  = stored[index];
+        core_first_x = first_x[index];
+      end
+    end
+  end
+
+  always_comb begin
+    packet_x    = (slot == 2'd0) ? x : core_first_x;
     packet_data = '0;
     if (mode) begin
       packet_data = values;
     end else begin
       for (int position = 0; position < 3; position++) begin
         if (2'(position) < slot) begin
-          packet_data[32*position +: 32] = stored[core][position];
+          packet_data[32*position +: 32] = core_stored[position];
         end
       end
       packet_data[32*slot +: 32] = bytes_word;

@@ -4,7 +4,6 @@
 
 module sce_requant_lane (
   input  logic               clk,
-  input  logic               advance,
 
   input  logic signed [31:0] acc,
   input  logic        [15:0] scale,
@@ -14,82 +13,144 @@ module sce_requant_lane (
   output logic        [31:0] result
 );
 
-  localparam int PRODUCT_BITS = 41;
-  localparam int SUM_BITS     = 49;
+  localparam int SUM_BITS = 49;
+  localparam int DIGITS   = 9;
 
   // =================================================================
-  // Stage 1  two 32x8 partial products
+  // Stage 1  Booth rows to carry-save form
   // =================================================================
 
-  logic signed [PRODUCT_BITS-1:0] acc_wide;
-  logic signed [PRODUCT_BITS-1:0] scale_low;
-  logic signed [PRODUCT_BITS-1:0] scale_high;
-  logic signed [PRODUCT_BITS-1:0] product_low;
-  logic signed [PRODUCT_BITS-1:0] product_high;
-  logic        [5:0]              shift_1;
-  logic                           mode_1;
+  // Rows are formed modulo 2**49. The product and rounding term always fit,
+  // so the carries lost off the top never change the result.
+  logic [SUM_BITS-1:0]              multiplicand;
+  logic [17:0]                      multiplier;
+  logic [DIGITS-1:0][SUM_BITS-1:0]  rows;
 
-  assign acc_wide   = PRODUCT_BITS'(acc);
-  assign scale_low  = PRODUCT_BITS'(scale[7:0]);
-  assign scale_high = PRODUCT_BITS'(scale[15:8]);
+  assign multiplicand = SUM_BITS'(acc);
+  assign multiplier   = {2'b00, scale};
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      product_low  <= acc_wide * scale_low;
-      product_high <= acc_wide * scale_high;
-      shift_1      <= shift;
-      mode_1       <= mode;
+  // The +1 of each negated row sits in the empty low bits of the next row
+  always_comb begin
+    logic                negate;
+    logic                one;
+    logic                two;
+    logic                negate_last;
+    logic [SUM_BITS-1:0] selected;
+
+    negate_last = 1'b0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      logic [2:0] triple;
+      triple   = (digit == 0) ? {multiplier[1:0], 1'b0} : multiplier[2*digit-1 +: 3];
+      negate   = triple[2];
+      one      = triple[1] ^ triple[0];
+      two      = (triple == 3'b100) | (triple == 3'b011);
+      selected = ({SUM_BITS{one}} & multiplicand) | ({SUM_BITS{two}} & (multiplicand << 1));
+      rows[digit] = ((selected ^ {SUM_BITS{negate}}) << (2 * digit));
+      if (digit > 0) begin
+        rows[digit][2*digit-2] = negate_last;
+      end
+      negate_last = negate;
     end
   end
 
+  // Four 3:2 levels take nine rows to two
+  logic [5:0][SUM_BITS-1:0] level_1;
+  logic [3:0][SUM_BITS-1:0] level_2;
+  logic [2:0][SUM_BITS-1:0] level_3;
+  logic [SUM_BITS-1:0]      tree_sum;
+  logic [SUM_BITS-1:0]      tree_carry;
+
+  function automatic logic [1:0][SUM_BITS-1:0] compress(input logic [SUM_BITS-1:0] first,
+                                                        input logic [SUM_BITS-1:0] second,
+                                                        input logic [SUM_BITS-1:0] third);
+    logic [SUM_BITS-1:0] majority;
+    majority = (first & second) | (first & third) | (second & third);
+    return {majority << 1, first ^ second ^ third};
+  endfunction
+
+  assign level_1[1:0] = compress(rows[0], rows[1], rows[2]);
+  assign level_1[3:2] = compress(rows[3], rows[4], rows[5]);
+  assign level_1[5:4] = compress(rows[6], rows[7], rows[8]);
+  assign level_2[1:0] = compress(level_1[0], level_1[1], level_1[2]);
+  assign level_2[3:2] = compress(level_1[3], level_1[4], level_1[5]);
+  assign level_3[1:0] = compress(level_2[0], level_2[1], level_2[2]);
+  assign level_3[2]   = level_2[3];
+
+  assign {tree_carry, tree_sum} = compress(level_3[0], level_3[1], level_3[2]);
+
+  logic [SUM_BITS-1:0] round;
+
+  assign round = (shift == '0) ? '0 : SUM_BITS'(1) << (shift - 1'b1);
+
+  logic [SUM_BITS-1:0] sum_1;
+  logic [SUM_BITS-1:0] carry_1;
+  logic [SUM_BITS-1:0] round_1;
+  logic [5:0]          shift_1;
+  logic                mode_1;
+
+  always_ff @(posedge clk) begin
+    sum_1   <= tree_sum;
+    carry_1 <= tree_carry;
+    round_1 <= round;
+    shift_1 <= shift;
+    mode_1  <= mode;
+  end
+
   // =================================================================
-  // Stage 2  sum with the rounding term
+  // Stage 2  carry-propagate sum
   // =================================================================
 
-  logic signed [SUM_BITS-1:0] round;
   logic signed [SUM_BITS-1:0] sum;
+  logic        [SUM_BITS-1:0] upper_mask;
   logic signed [SUM_BITS-1:0] sum_2;
+  logic        [SUM_BITS-1:0] upper_mask_2;
   logic        [5:0]          shift_2;
   logic                       mode_2;
 
-  // The product stays below 2**47 in size, so every shift of 48 or more rounds to 0 and 49 bits suffice
-  assign round = (shift_1 == '0) ? '0 : SUM_BITS'(1) << (shift_1 - 1'b1);
-  assign sum   = SUM_BITS'(product_low) + (SUM_BITS'(product_high) <<< 8) + round;
+  // The product stays below 2**47 in size, so 49 bits hold the rounded sum of every shift under 48
+  assign sum = sum_1 + carry_1 + round_1;
+
+  // Sum bits from shift + 7 up must all equal the sign, or the shifted value leaves INT8
+  assign upper_mask = {SUM_BITS{1'b1}} << (7'(shift_1) + 7'd7);
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      sum_2   <= sum;
-      shift_2 <= shift_1;
-      mode_2  <= mode_1;
-    end
+    sum_2        <= sum;
+    upper_mask_2 <= upper_mask;
+    shift_2      <= shift_1;
+    mode_2       <= mode_1;
   end
 
   // =================================================================
   // Stage 3  arithmetic shift and saturation
   // =================================================================
 
-  logic signed [SUM_BITS-1:0] shifted;
+  logic        [7:0]          shifted;
+  logic                       negative;
+  logic                       above;
+  logic                       below;
   logic        [7:0]          saturated;
 
-  assign shifted = sum_2 >>> shift_2;
+  assign shifted  = 8'(sum_2 >>> shift_2);
+  assign negative = sum_2[SUM_BITS-1];
+  assign above    = ~negative & ((sum_2 & upper_mask_2) != '0);
+  assign below    = negative & ((~sum_2 & upper_mask_2) != '0);
 
+  // Every shift of 48 or more gives 0
   always_comb begin
     if (shift_2 >= 6'd48) begin
       saturated = '0;
-    end else if (shifted > SUM_BITS'(127)) begin
+    end else if (above) begin
       saturated = 8'h7f;
-    end else if (shifted < -SUM_BITS'(128)) begin
+    end else if (below) begin
       saturated = 8'h80;
     end else begin
-      saturated = shifted[7:0];
+      saturated = shifted;
     end
   end
 
   // INT32 results enter with scale 1 and shift 0, so the sum carries them through unchanged
   always_ff @(posedge clk) begin
-    if (advance) begin
-      result <= mode_2 ? shifted[31:0] : {24'b0, saturated};
-    end
+    result <= mode_2 ? sum_2[31:0] : {24'b0, saturated};
   end
 
 endmodule
