@@ -672,7 +672,10 @@ class Design:
             function = cell.functions.get(pin)
             follows = single_dependency(function, fixed) if function else None
             if follows is None:
-                faults.append("%s (%s) does not pass scan data in shift mode" % (instance, master))
+                if function and expression_value(function, fixed) is not None:
+                    faults.append("chain tied to a constant at %s (%s)" % (instance, master))
+                else:
+                    faults.append("%s (%s) does not pass scan data in shift mode" % (instance, master))
                 break
             inversion ^= follows[1]
             net = pinmap.get(follows[0])

@@ -1,0 +1,239 @@
+#!/usr/bin/env python3
+# ===================================================================
+# check_targets.py  Project targets that sign-off does not measure
+# ===================================================================
+
+import argparse
+import concurrent.futures
+import glob
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUT = os.path.join(ROOT, "build/checks/targets")
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+MACROS = ["fakeram_256x64", "fakeram_256x128"]
+
+
+# ===================================================================
+# Inputs
+# ===================================================================
+
+# Each input is an environment override, else the newest file that
+# matches one of the patterns under build/.
+INPUTS = {
+    "CORE_SYNTH":     ["build/sce_core/synth/sce_core.v", "build/sce_core/**/1_2_yosys.v"],
+    "TOP_SYNTH":      ["build/rognac_sce/synth/rognac_sce.v", "build/rognac_sce/**/1_2_yosys.v"],
+    "CORE_NETLIST":   ["build/sce_core/**/6_final.v", "build/sce_core/**/5_route.v", "build/sce_core/**/3_place.v"],
+    "TOP_NETLIST":    ["build/rognac_sce/**/6_final.v", "build/rognac_sce/**/5_route.v", "build/rognac_sce/**/3_place.v"],
+    "CORE_DEF":       ["build/sce_core/**/3_place.def", "build/sce_core/**/3_5_place_dp.def"],
+    "TOP_DEF":        ["build/rognac_sce/**/3_place.def", "build/rognac_sce/**/3_5_place_dp.def"],
+    "CORE_LEF":       ["build/sce_core/views/sce_core.lef", "build/sce_core/**/sce_core.lef"],
+    "CORE_ORDER":     ["build/sce_core/**/scan_chains.tsv", "build/sce_core/**/*chain*order*"],
+    "TOP_ORDER":      ["build/rognac_sce/**/scan_chains.tsv", "build/rognac_sce/**/*chain*order*"],
+    "CORE_SPEF_SLOW": ["build/sce_core/**/slow.spef", "build/sce_core/**/6_final.spef"],
+    "CORE_SPEF_FAST": ["build/sce_core/**/fast.spef", "build/sce_core/**/6_final.spef"],
+    "TOP_SPEF_SLOW":  ["build/rognac_sce/**/slow.spef", "build/rognac_sce/**/6_final.spef"],
+    "TOP_SPEF_FAST":  ["build/rognac_sce/**/fast.spef", "build/rognac_sce/**/6_final.spef"],
+}
+
+
+def find(key):
+    override = os.environ.get("CHECK_" + key)
+    if override:
+        return override if os.path.isfile(override) else None
+    for pattern in INPUTS[key]:
+        found = [path for path in glob.glob(os.path.join(ROOT, pattern), recursive=True) if os.path.isfile(path)]
+        if found:
+            return max(found, key=os.path.getmtime)
+    return None
+
+
+class Missing(Exception):
+    pass
+
+
+def need(*keys):
+    paths = []
+    for key in keys:
+        path = find(key)
+        if path is None:
+            raise Missing("no %s (%s, or CHECK_%s)" % (key.lower(), " or ".join(INPUTS[key]), key))
+        paths.append(path)
+    return paths
+
+
+def settings_files(level):
+    override = os.environ.get("CHECK_%s_SETTINGS" % ("CORE" if level == "sce_core" else "TOP"))
+    if override:
+        return override.split()
+    files = [os.path.join(ROOT, "flow", level, "config.mk")]
+    files += sorted(glob.glob(os.path.join(ROOT, "flow", level, "*.tcl")))
+    return [path for path in files if os.path.isfile(path)]
+
+
+# ===================================================================
+# Targets
+# ===================================================================
+
+def python(script, *arguments):
+    return [sys.executable, os.path.join(ROOT, "scripts", script)] + list(arguments)
+
+
+def scan_core():
+    netlist, = need("CORE_NETLIST")
+    order = find("CORE_ORDER")
+    command = python("scan_shift_sim.py", "--top", "sce_core", "--netlist", netlist, "--chains", "8",
+                     "--out", os.path.join(ROOT, "build/checks/scan_sce_core"))
+    return command + (["--order", order] if order else []), {}, r"^SCAN (PASS|FAIL) sce_core"
+
+
+def scan_top():
+    top, core = need("TOP_NETLIST", "CORE_NETLIST")
+    order = find("TOP_ORDER")
+    command = python("scan_shift_sim.py", "--top", "rognac_sce", "--netlist", top, core, "--chains", "52",
+                     "--own-chains", "4", "--out", os.path.join(ROOT, "build/checks/scan_rognac_sce"))
+    return command + (["--order", order] if order else []), {}, r"^SCAN (PASS|FAIL) rognac_sce"
+
+
+def reset_rtl():
+    return [os.path.join(ROOT, "scripts/reset_xcheck.sh"), "rtl"], {}, r"^XCHECK (PASS|FAIL) rtl"
+
+
+def reset_netlist():
+    top, core = need("TOP_SYNTH", "CORE_SYNTH")
+    return [os.path.join(ROOT, "scripts/reset_xcheck.sh"), "netlist", top, core], {}, r"^XCHECK (PASS|FAIL) netlist"
+
+
+def floorplan(level, def_key, extra_lef=()):
+    def target():
+        placed, = need(def_key)
+        lefs = [path for key in extra_lef for path in need(key)]
+        settings = settings_files(level)
+        if not settings:
+            raise Missing("no flow settings under flow/%s" % level)
+        command = python("check_floorplan.py", "--level", level, "--def", placed, "--settings", *settings)
+        if lefs:
+            command += ["--lef"] + lefs
+        return command, {}, r"^FLOORPLAN (PASS|FAIL)"
+    return target
+
+
+def flat(corner):
+    def target():
+        key = corner.upper()
+        top, core, top_spef, core_spef = need("TOP_NETLIST", "CORE_NETLIST", "TOP_SPEF_" + key, "CORE_SPEF_" + key)
+        sdc = [os.path.join(ROOT, "constraints/rognac_sce_func.sdc")]
+        environment = {
+            "FLAT_CORNER": corner,
+            "FLAT_TOP_NETLIST": top,
+            "FLAT_BLOCK_NETLIST": core,
+            "FLAT_TOP_SPEF_" + key: top_spef,
+            "FLAT_BLOCK_SPEF_" + key: core_spef,
+            "FLAT_SDC": " ".join(sdc),
+            "FLAT_REPORT": os.path.join(ROOT, "build/checks/flat_timing_%s.txt" % corner),
+        }
+        log = os.path.join(ROOT, "build/checks/flat_timing_%s.log" % corner)
+        command = [os.path.join(ROOT, "tools/run_timing.sh"), os.path.join(ROOT, "scripts/flat_timing.tcl"), log]
+        return command, environment, r"^FLAT (PASS|FAIL) %s" % corner, log
+    return target
+
+
+def cells(level, key):
+    def target():
+        design, = need(key)
+        command = python("check_cells.py", design)
+        for macro in MACROS + (["sce_core"] if level == "rognac_sce" else []):
+            command += ["--macro", macro]
+        return command, {}, r"^(PASS|FAIL)"
+    return target
+
+
+TARGETS = [
+    ("scan_shift_sce_core",    scan_core),
+    ("scan_shift_rognac_sce",  scan_top),
+    ("reset_xcheck_rtl",       reset_rtl),
+    ("reset_xcheck_netlist",   reset_netlist),
+    ("floorplan_sce_core",     floorplan("sce_core", "CORE_DEF")),
+    ("floorplan_rognac_sce",   floorplan("rognac_sce", "TOP_DEF", ("CORE_LEF",))),
+    ("flat_setup_slow",        flat("slow")),
+    ("flat_hold_fast",         flat("fast")),
+    ("cells_sce_core",         cells("sce_core", "CORE_NETLIST")),
+    ("cells_rognac_sce",       cells("rognac_sce", "TOP_NETLIST")),
+]
+
+
+# ===================================================================
+# Running
+# ===================================================================
+
+def summary(name, text):
+    """The line that best states the figure of a target."""
+    patterns = {
+        "scan": r"^SCAN (PASS|FAIL) \w+:.*",
+        "reset": r"^XCHECK (FAIL \d+ of|PASS \d+).*",
+        "floorplan": r"^FAIL .*|^FLOORPLAN .*",
+        "flat": r"^FLAT \w+ +(setup|hold) .*judged",
+        "cells": r"^slvt cells .*|^not approved .*",
+    }
+    pattern = patterns[name.split("_")[0]]
+    found = [match.group(0) for match in re.finditer(pattern, text, re.M)]
+    return "; ".join(" ".join(line.split()) for line in found[:3])
+
+
+def run(name, builder):
+    log = os.path.join(OUT, name + ".log")
+    try:
+        built = builder()
+    except Missing as error:
+        return name, False, "not run: %s" % error
+    command, environment, verdict = built[:3]
+    tool_log = built[3] if len(built) > 3 else None
+    with open(log, "w") as handle:
+        status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT,
+                                 env=dict(os.environ, **environment))
+    with open(log) as handle:
+        text = handle.read()
+    if tool_log and os.path.isfile(tool_log):
+        with open(tool_log) as handle:
+            text += handle.read()
+    match = re.search(verdict, text, re.M)
+    passed = status == 0 and match is not None and match.group(1) == "PASS"
+    detail = summary(name, text) or "no verdict, exit %d, see %s" % (status, os.path.relpath(log, ROOT))
+    return name, passed, detail
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the project's own checks and print one line a target.")
+    parser.add_argument("--only", help="comma-separated target names")
+    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--list", action="store_true")
+    options = parser.parse_args()
+
+    chosen = TARGETS
+    if options.only:
+        wanted = options.only.split(",")
+        unknown = [name for name in wanted if name not in dict(TARGETS)]
+        if unknown:
+            parser.error("unknown targets: " + ", ".join(unknown))
+        chosen = [(name, builder) for name, builder in TARGETS if name in wanted]
+    if options.list:
+        for name, builder in chosen:
+            print(name)
+        return 0
+
+    os.makedirs(OUT, exist_ok=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        results = list(pool.map(lambda item: run(*item), chosen))
+
+    passed = sum(1 for name, ok, detail in results if ok)
+    for name, ok, detail in results:
+        print("%s %-22s %s" % ("PASS" if ok else "FAIL", name, detail))
+    print("%d passed, %d failed" % (passed, len(results) - passed))
+    return 0 if passed == len(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
