@@ -1,0 +1,54 @@
+# ===================================================================
+# Makefile  Rognac-SCE build of cells, levels, views and checks
+# ===================================================================
+
+FLOW_ROOT := $(CURDIR)
+BUILD     := $(FLOW_ROOT)/build
+CELLS_DIR := $(BUILD)/cells
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+
+export FLOW_HOME
+
+include tools/tools.mk
+
+# A stage runs only when the content of its inputs changed:
+# $(call staged,STAMP,INPUTS,COMMANDS)
+STAMP  = $(FLOW_ROOT)/flow/common/stamp.sh
+staged = @$(STAMP) check $(1) $(2) || { $(3) && $(STAMP) write $(1) $(2); }
+
+.PHONY: all cells test signoff clean FORCE
+FORCE:
+
+all: cells core core-views
+
+# ===================================================================
+# Approved cells
+# ===================================================================
+
+CELLS_STAMP := $(CELLS_DIR)/stamp
+
+cells: $(CELLS_STAMP)
+
+$(CELLS_STAMP): FORCE
+	$(call staged,$@,scripts/approved_cells.py,$(PYTHON) scripts/approved_cells.py --out $(CELLS_DIR))
+
+# ===================================================================
+# Levels
+# ===================================================================
+
+include flow/sce_core/sce_core.mk
+-include flow/rognac_sce/rognac_sce.mk
+
+# ===================================================================
+# Checks
+# ===================================================================
+
+test:
+	bash scripts/run_bench.sh
+
+signoff:
+	@echo "signoff: not yet configured for this project"; exit 1
+
+clean:
+	rm -rf $(CELLS_DIR) $(CORE_BUILD)

@@ -1,0 +1,184 @@
+# ===================================================================
+# scan_stitch.tcl  Stitch scan chains by placed location
+# ===================================================================
+
+set block       [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set order_file  $::env(SCAN_CHAIN_FILE)
+
+# A chain must not end on the first stage of a synchronizer, because the
+# crossing check then sees scan_out as a second reader of that stage.
+set no_end_patterns {*stage1*}
+if {[info exists ::env(SCAN_NO_END)]} { set no_end_patterns $::env(SCAN_NO_END) }
+
+# ===================================================================
+# Scan cells
+# ===================================================================
+
+# Each entry: instance name, x, y, scan input iterm, output iterm
+set cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    set scan_input [$inst findITerm SI]
+    set output     [$inst findITerm QN]
+    set flop       $inst
+  } elseif {[string match *_scan_mux [$inst getName]]} {
+    set scan_input [$inst findITerm B1]
+    set flop       [$block findInst [string range [$inst getName] 0 end-9]]
+    set output     [$flop findITerm QN]
+  } else {
+    continue
+  }
+  lassign [$flop getLocation] x y
+  lappend cells [list [$flop getName] $x $y $scan_input $output]
+}
+set total [llength $cells]
+if {$total < $chain_count} {
+  utl::error FLW 111 "scan_stitch: $total scan cells for $chain_count chains"
+}
+
+# ===================================================================
+# Chain order
+# ===================================================================
+
+# Chains are vertical stripes of equal count. Each runs up the west half
+# of its stripe and back down the east half, in bands of ten rows walked
+# in alternate directions, so it starts and ends near the south edge.
+set band [expr {10 * [[lindex [$block getRows] 0] getSite] getHeight]}]
+
+proc serpentine {group band upward} {
+  set keyed {}
+  foreach cell $group {
+    set row_band [expr {[lindex $cell 2] / $band}]
+    lappend keyed [list $row_band [lindex $cell 1] $cell]
+  }
+  set ordered {}
+  set rows [lsort -integer -unique [lmap entry $keyed {lindex $entry 0}]]
+  if {!$upward} { set rows [lreverse $rows] }
+  set east 1
+  foreach row $rows {
+    set members [lsearch -all -inline -index 0 $keyed $row]
+    set members [lsort -integer -index 1 $members]
+    if {!$east} { set members [lreverse $members] }
+    foreach member $members { lappend ordered [lindex $member 2] }
+    set east [expr {!$east}]
+  }
+  return $ordered
+}
+
+proc ends_on_synchronizer {cell patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern [lindex $cell 0]]} { return 1 }
+  }
+  return 0
+}
+
+set by_x [lsort -integer -index 1 $cells]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {($chain * $total) / $chain_count}]
+  set last  [expr {(($chain + 1) * $total) / $chain_count - 1}]
+  set stripe [lrange $by_x $first $last]
+  set half [expr {[llength $stripe] / 2}]
+  set order [concat [serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 1] \
+                    [serpentine [lrange $stripe $half end] $band 0]]
+
+  set position [expr {[llength $order] - 1}]
+  while {$position > 0 && [ends_on_synchronizer [lindex $order $position] $no_end_patterns]} {
+    incr position -1
+  }
+  if {$position < [llength $order] - 1} {
+    set moved [lindex $order $position]
+    set order [lreplace $order $position $position]
+    set order [linsert $order 0 $moved]
+  }
+  lappend chains $order
+}
+
+# ===================================================================
+# Port nets
+# ===================================================================
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { utl::error FLW 112 "scan_stitch: no port $name" }
+  return [$bterm getNet]
+}
+
+# The net behind an input port buffer, if the port has one
+proc input_source {net} {
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+      }
+    }
+  }
+  return $net
+}
+
+# The input pin of the first buffer in front of an output port; the RTL
+# drives scan_out from a tie cell through buffers.
+proc output_sink {net} {
+  while {1} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return "NULL" }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return "NULL" }
+    set input [$inst findITerm A]
+    set upstream [$input getNet]
+    set source "NULL"
+    foreach iterm [$upstream getITerms] {
+      if {[$iterm isOutputSignal]} { set source $iterm }
+    }
+    if {$source eq "NULL" || [string match TIE* [[[$source getInst] getMaster] getName]]} {
+      return $input
+    }
+    set net $upstream
+  }
+}
+
+# ===================================================================
+# Stitch
+# ===================================================================
+
+set order_channel [open $order_file w]
+puts $order_channel "# chain\tposition\tinstance"
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set source [input_source [port_net "scan_in\[$chain\]"]]
+  set sink   [output_sink  [port_net "scan_out\[$chain\]"]]
+  if {$sink eq "NULL"} { utl::error FLW 113 "scan_stitch: scan_out\[$chain\] has no buffer from a tie cell" }
+
+  set position 0
+  foreach cell [lindex $chains $chain] {
+    lassign $cell name x y scan_input output
+    $scan_input disconnect
+    $scan_input connect $source
+    set source [$output getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block "${name}_scan_q"]
+      $output connect $source
+    }
+    puts $order_channel "$chain\t$position\t$name"
+    incr position
+  }
+
+  set tie_net [$sink getNet]
+  $sink disconnect
+  $sink connect $source
+  if {[llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+close $order_channel
+
+utl::info FLW 114 "scan_stitch: $total scan cells in $chain_count chains of [expr {$total / $chain_count}] to [expr {($total + $chain_count - 1) / $chain_count}]"

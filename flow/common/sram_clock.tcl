@@ -1,0 +1,93 @@
+# ===================================================================
+# sram_clock.tcl  SRAM clock pins off and onto the tree
+# ===================================================================
+
+# The tree builder gives macros a tree of their own, which reached the
+# SRAMs far ahead of the flops and cost many hold buffers at their pins.
+# Before the tree is built the SRAM clock pins are taken off their nets.
+# Afterwards each pin is joined to the nearest leaf net of the register
+# tree that grew from its old net, so it sees the flops' arrival.
+
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc sram_clock_detach {} {
+  set ::sram_clock_nets {}
+  foreach iterm [sram_clock_pins] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    dict set ::sram_clock_nets [[$iterm getInst] getName] [$net getName]
+    $iterm disconnect
+  }
+  utl::info FLW 151 "sram_clock: [dict size $::sram_clock_nets] SRAM clock pins detached"
+}
+
+# Nets below a root net through buffers and inverters that drive a flop
+proc sram_clock_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set has_flop 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential]} { set has_flop 1; continue }
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      }
+    }
+    if {$has_flop} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+proc sram_clock_attach {} {
+  set block [ord::get_db_block]
+  set attached 0
+  foreach iterm [sram_clock_pins] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $::sram_clock_nets $name]} continue
+    set root [$block findNet [dict get $::sram_clock_nets $name]]
+    set box [$iterm getBBox]
+    set pin_x [$box xMin]
+    set pin_y [$box yMin]
+
+    set best "NULL"
+    set best_distance 0
+    foreach leaf [sram_clock_leaves $root] {
+      set driver "NULL"
+      foreach other [$leaf getITerms] {
+        if {[$other isOutputSignal]} { set driver $other }
+      }
+      if {$driver eq "NULL"} continue
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq "NULL"} { set best $root }
+    $iterm connect $best
+    incr attached
+  }
+  utl::info FLW 152 "sram_clock: $attached SRAM clock pins attached to register leaf nets"
+}
