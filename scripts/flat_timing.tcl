@@ -88,6 +88,10 @@ foreach instance $instances {
 # Constraints
 # -------------------------------------------------------------------
 
+# Port budgets count from the built tree, and functional mode holds scan_en
+# at 0, as in sign-off after the tree.
+set ::clock_tree_built 1
+unset -nocomplain ::env(SCAN_EN_FREE)
 foreach sdc [setting FLAT_SDC] {
   read_sdc [need_file $sdc]
 }
