@@ -1,6 +1,6 @@
 #!/bin/bash
 # ===================================================================
-# run_timing.sh  Timing script in the router's timer
+# run_router.sh  Tcl script in the router, for timing and exports
 # ===================================================================
 
 # Arguments: Tcl script, log file
