@@ -407,6 +407,10 @@ def check_keepouts(report, design, masters, settings, macros, halo_required):
         values = [float(value) for value in settings["MACRO_PLACE_HALO"].split()]
         declared = (values[0], values[-1], values[0], values[-1])
         source = "settings"
+    elif "MACRO_ROWS_HALO_X" in settings and "MACRO_ROWS_HALO_Y" in settings:
+        across, up = float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"])
+        declared = (across, up, across, up)
+        source = "settings"
     if declared is None and not design["blockages"] and halo_required:
         report.item(False, "keep-outs", "no halo in the DEF or the settings and no placement blockage")
         return

@@ -10,6 +10,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT = os.path.join(ROOT, "build/checks/targets")
@@ -22,22 +23,53 @@ MACROS = ["fakeram_256x64", "fakeram_256x128"]
 # ===================================================================
 
 # Each input is an environment override, else the newest file that
-# matches one of the patterns under build/.
+# matches one of the patterns under build/, else an export of a saved stage.
+# ASAP7 has one set of RC rules, so one SPEF serves both corners.
 INPUTS = {
-    "CORE_SYNTH":     ["build/sce_core/synth/sce_core.v", "build/sce_core/**/1_2_yosys.v"],
-    "TOP_SYNTH":      ["build/rognac_sce/synth/rognac_sce.v", "build/rognac_sce/**/1_2_yosys.v"],
-    "CORE_NETLIST":   ["build/sce_core/**/6_final.v", "build/sce_core/**/5_route.v", "build/sce_core/**/3_place.v"],
-    "TOP_NETLIST":    ["build/rognac_sce/**/6_final.v", "build/rognac_sce/**/5_route.v", "build/rognac_sce/**/3_place.v"],
-    "CORE_DEF":       ["build/sce_core/**/3_place.def", "build/sce_core/**/3_5_place_dp.def"],
-    "TOP_DEF":        ["build/rognac_sce/**/3_place.def", "build/rognac_sce/**/3_5_place_dp.def"],
+    "CORE_SYNTH":     ["build/sce_core/synth/sce_core.v"],
+    "TOP_SYNTH":      ["build/rognac_sce/synth/rognac_sce.v"],
+    "CORE_NETLIST":   ["build/sce_core/**/6_final.v"],
+    "TOP_NETLIST":    ["build/rognac_sce/**/6_final.v"],
+    "CORE_DEF":       ["build/sce_core/**/3_place.def"],
+    "TOP_DEF":        ["build/rognac_sce/**/3_place.def"],
     "CORE_LEF":       ["build/sce_core/views/sce_core.lef", "build/sce_core/**/sce_core.lef"],
-    "CORE_ORDER":     ["build/sce_core/**/scan_chains.tsv", "build/sce_core/**/*chain*order*"],
-    "TOP_ORDER":      ["build/rognac_sce/**/scan_chains.tsv", "build/rognac_sce/**/*chain*order*"],
-    "CORE_SPEF_SLOW": ["build/sce_core/**/slow.spef", "build/sce_core/**/6_final.spef"],
-    "CORE_SPEF_FAST": ["build/sce_core/**/fast.spef", "build/sce_core/**/6_final.spef"],
-    "TOP_SPEF_SLOW":  ["build/rognac_sce/**/slow.spef", "build/rognac_sce/**/6_final.spef"],
-    "TOP_SPEF_FAST":  ["build/rognac_sce/**/fast.spef", "build/rognac_sce/**/6_final.spef"],
+    "CORE_ORDER":     ["build/sce_core/scan_chains.tsv"],
+    "TOP_ORDER":      ["build/rognac_sce/scan_chains.tsv"],
+    "CORE_SPEF_SLOW": ["build/sce_core/**/6_final.spef"],
+    "CORE_SPEF_FAST": ["build/sce_core/**/6_final.spef"],
+    "TOP_SPEF_SLOW":  ["build/rognac_sce/**/6_final.spef"],
+    "TOP_SPEF_FAST":  ["build/rognac_sce/**/6_final.spef"],
 }
+
+
+# Saved stages that the router can write out as DEF and netlist, latest first
+STAGES = {
+    "CORE_DEF":     ["build/sce_core/**/3_place.odb"],
+    "TOP_DEF":      ["build/rognac_sce/**/3_place.odb"],
+    "CORE_NETLIST": ["build/sce_core/**/%s.odb" % stage for stage in ("6_final", "5_route", "4_cts", "3_place")],
+    "TOP_NETLIST":  ["build/rognac_sce/**/%s.odb" % stage for stage in ("6_final", "5_route", "4_cts", "3_place")],
+}
+EXPORT_LOCK = threading.Lock()
+
+
+def newest(pattern):
+    found = [path for path in glob.glob(os.path.join(ROOT, pattern), recursive=True) if os.path.isfile(path)]
+    return max(found, key=os.path.getmtime) if found else None
+
+
+def export(database, suffix):
+    """DEF or netlist of a saved stage, written once under build/checks/export."""
+    level = os.path.relpath(database, os.path.join(ROOT, "build")).split(os.sep)[0]
+    stem = os.path.join(ROOT, "build/checks/export", level, os.path.basename(database)[:-4])
+    target = stem + suffix
+    with EXPORT_LOCK:
+        if os.path.isfile(target) and os.path.getmtime(target) >= os.path.getmtime(database):
+            return target
+        os.makedirs(os.path.dirname(stem), exist_ok=True)
+        with open(stem + ".tcl", "w") as handle:
+            handle.write("read_db {%s}\nwrite_def {%s.def}\nwrite_verilog {%s.v}\n" % (database, stem, stem))
+        subprocess.call([os.path.join(ROOT, "tools/run_router.sh"), stem + ".tcl", stem + ".log"])
+    return target if os.path.isfile(target) else None
 
 
 def find(key):
@@ -45,9 +77,13 @@ def find(key):
     if override:
         return override if os.path.isfile(override) else None
     for pattern in INPUTS[key]:
-        found = [path for path in glob.glob(os.path.join(ROOT, pattern), recursive=True) if os.path.isfile(path)]
-        if found:
-            return max(found, key=os.path.getmtime)
+        path = newest(pattern)
+        if path:
+            return path
+    for pattern in STAGES.get(key, []):
+        database = newest(pattern)
+        if database:
+            return export(database, ".def" if key.endswith("DEF") else ".v")
     return None
 
 
@@ -60,7 +96,8 @@ def need(*keys):
     for key in keys:
         path = find(key)
         if path is None:
-            raise Missing("no %s (%s, or CHECK_%s)" % (key.lower(), " or ".join(INPUTS[key]), key))
+            sources = INPUTS[key] + STAGES.get(key, [])
+            raise Missing("no %s (%s, or CHECK_%s)" % (key.lower(), " or ".join(sources), key))
         paths.append(path)
     return paths
 
@@ -136,7 +173,7 @@ def flat(corner):
             "FLAT_REPORT": os.path.join(ROOT, "build/checks/flat_timing_%s.txt" % corner),
         }
         log = os.path.join(ROOT, "build/checks/flat_timing_%s.log" % corner)
-        command = [os.path.join(ROOT, "tools/run_timing.sh"), os.path.join(ROOT, "scripts/flat_timing.tcl"), log]
+        command = [os.path.join(ROOT, "tools/run_router.sh"), os.path.join(ROOT, "scripts/flat_timing.tcl"), log]
         return command, environment, r"^FLAT (PASS|FAIL) %s" % corner, log
     return target
 
