@@ -74,7 +74,7 @@ module sce_core
   logic                             valid_r4;
   logic                             valid_r5;
   logic                             valid_r6;
-  logic                             first_r6;
+  logic                             first_r5;
   logic                             result_pending;
 
   // Job fields for the result port
@@ -162,7 +162,7 @@ module sce_core
     .valid_r4        (valid_r4),
     .valid_r5        (valid_r5),
     .valid_r6        (valid_r6),
-    .first_r6        (first_r6),
+    .first_r5        (first_r5),
     .result_pending  (result_pending),
     .job_mode        (job_mode),
     .job_cbase       (job_cbase),
@@ -254,7 +254,7 @@ module sce_core
       .valid_r4    (valid_r4),
       .valid_r5    (valid_r5),
       .valid_r6    (valid_r6),
-      .first_r6    (first_r6),
+      .first_r5    (first_r5),
       .xbar_bytes  (xbar_bytes),
       .weights     (weights[NZ_PER_COL * 8 * column +: NZ_PER_COL * 8]),
       .meta        (meta[NZ_PER_COL * 2 * column +: NZ_PER_COL * 2]),

@@ -42,7 +42,10 @@ module sce_core_wr
   logic [POINTER_BITS-1:0]          read_pointer;
   logic [POINTER_BITS:0]            entry_count;
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
+  logic [ENTRY_BITS-4:0]            head_entry;
   logic [2:0]                       head_target;
+  logic [POINTER_BITS-1:0]          next_read_pointer;
+  logic [2:0]                       next_head_target;
   logic                             head_valid;
   logic                             push;
   logic                             pop;
@@ -82,7 +85,35 @@ module sce_core_wr
   end
 
   assign head_valid = entry_count != '0;
-  assign {head_target, head_addr, head_data} = entries[read_pointer];
+
+  always_comb begin
+    head_entry = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_BITS'(entry)) begin
+        head_entry = entries[entry][ENTRY_BITS-4:0];
+      end
+    end
+  end
+
+  assign {head_addr, head_data} = head_entry;
+
+  // The head type is kept in a register of its own, because it starts the
+  // weight stall, which reaches the line buffer address pins in the same
+  // cycle. It follows the entry that the read pointer moves to.
+  assign next_read_pointer = pop ? (read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1) : read_pointer;
+
+  always_comb begin
+    next_head_target = wr_target;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (next_read_pointer == POINTER_BITS'(entry) && !(push && write_pointer == POINTER_BITS'(entry))) begin
+        next_head_target = entries[entry][ENTRY_BITS-1 -: 3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_target <= next_head_target;
+  end
 
   // ---------------------------------------------------------------
   // Descriptor check
@@ -137,9 +168,7 @@ module sce_core_wr
         write_pointer <= write_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       end
 
-      if (pop) begin
-        read_pointer <= read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
-      end
+      read_pointer <= next_read_pointer;
 
       entry_count <= entry_count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(pop);
       wr_credit   <= pop;

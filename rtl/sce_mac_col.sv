@@ -11,7 +11,7 @@ module sce_mac_col
   input  logic                        valid_r4,
   input  logic                        valid_r5,
   input  logic                        valid_r6,
-  input  logic                        first_r6,
+  input  logic                        first_r5,
 
   input  logic [DENSE_CH-1:0][7:0]    xbar_bytes,
   input  logic [NZ_PER_COL-1:0][7:0]  weights,
@@ -37,6 +37,8 @@ module sce_mac_col
   logic [SUM_BITS-1:0]                   column_sum_r5;
   logic [SUM_BITS-1:0]                   column_carry_r5;
 
+  logic                                  first_low_r6;
+  logic                                  first_high_r6;
   logic [31:0]                           base;
   logic [31:0]                           sum_extended;
   logic [31:0]                           carry_extended;
@@ -131,6 +133,15 @@ module sce_mac_col
     end
   end
 
+  // Two local copies of the clear flag keep its load off the
+  // accumulator loop
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      first_low_r6  <= first_r5;
+      first_high_r6 <= first_r5;
+    end
+  end
+
   // ---------------------------------------------------------------
   // R6  accumulate or clear
   // ---------------------------------------------------------------
@@ -138,7 +149,7 @@ module sce_mac_col
   // Each product carries a bias of 2**15, so the pair sums to the column
   // total plus 2**(SUM_BITS-1). Inverting the top carry bit and reading
   // that row as signed removes the bias without an extra adder row.
-  assign base           = first_r6 ? '0 : accumulator;
+  assign base           = {first_high_r6 ? 16'h0 : accumulator[31:16], first_low_r6 ? 16'h0 : accumulator[15:0]};
   assign sum_extended   = 32'(column_sum_r5);
   assign carry_extended = {{(33 - SUM_BITS){!column_carry_r5[SUM_BITS-1]}}, column_carry_r5[SUM_BITS-2:0]};
 

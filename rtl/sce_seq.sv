@@ -37,7 +37,7 @@ module sce_seq
   output logic                    valid_r4,
   output logic                    valid_r5,
   output logic                    valid_r6,
-  output logic                    first_r6,
+  output logic                    first_r5,
   output logic                    result_pending,
 
   output logic                    job_mode,
@@ -101,7 +101,6 @@ module sce_seq
   logic            last_r3;
   logic            first_r4;
   logic            last_r4;
-  logic            first_r5;
   logic            last_r5;
   logic            last_r6;
 
@@ -287,7 +286,6 @@ module sce_seq
       last_r4    <= last_r3;
       first_r5   <= first_r4;
       last_r5    <= last_r4;
-      first_r6   <= first_r5;
       last_r6    <= last_r5;
     end
   end
