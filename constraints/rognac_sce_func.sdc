@@ -1,0 +1,95 @@
+# ===================================================================
+# rognac_sce_func.sdc  Functional mode constraints of the cluster top
+# ===================================================================
+
+set_units -time ps -capacitance fF
+
+# ===================================================================
+# Core clock
+# ===================================================================
+
+set clk_period 709
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# ===================================================================
+# AXI clock
+# ===================================================================
+
+# clk_axi is defined on the output of the divider's clock gate, found by
+# its name since the tree builder may resize it. Stop here if the netlist
+# has none or several.
+set axi_gate {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*" *] {
+  if {[regexp {clock_div} [get_full_name $cell]]} {
+    lappend axi_gate $cell
+  }
+}
+if {[llength $axi_gate] != 1} {
+  error "rognac_sce_func.sdc: expected one divider clock gate, found [llength $axi_gate]"
+}
+create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} \
+  [get_pins -of_objects [lindex $axi_gate 0] -filter "direction == output"]
+
+# ===================================================================
+# Mode
+# ===================================================================
+
+set_case_analysis 0 [get_ports test_mode]
+
+# The layout flow leaves scan_en free so that repair also sees the hold
+# paths of the shift chains; timing runs of this mode hold it at 0.
+if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/rognac_sce_common.sdc
+
+# ===================================================================
+# Port budgets
+# ===================================================================
+
+source /opt/signoff/sdc.tcl
+set outside     [at_mean_arrival clk]
+set axi_outside [at_mean_arrival clk_axi]
+
+# NoC
+set noc_inputs  [get_ports {noc_in_valid noc_in_head noc_in_tail noc_in_flit* noc_out_credit}]
+set noc_outputs [get_ports {noc_in_credit noc_out_valid noc_out_head noc_out_tail noc_out_flit*}]
+set_input_delay  {*}$outside -max 461 $noc_inputs
+set_input_delay  {*}$outside -min 0   $noc_inputs
+set_output_delay {*}$outside -max 461 $noc_outputs
+set_output_delay {*}$outside -min 0   $noc_outputs
+
+# AXI4-Lite
+set axi_inputs  [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb*
+                            s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp*
+                            s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]
+set_input_delay  {*}$axi_outside -max 638 $axi_inputs
+set_input_delay  {*}$axi_outside -min 0   $axi_inputs
+set_output_delay {*}$axi_outside -max 638 $axi_outputs
+set_output_delay {*}$axi_outside -min 0   $axi_outputs
+
+# Interrupt and phase
+set_output_delay {*}$outside -max 320 [get_ports {irq axi_clk_phase}]
+set_output_delay {*}$outside -min 0   [get_ports {irq axi_clk_phase}]
+
+# Scan and test ports, at half the period
+set scan_budget [expr {$clk_period / 2.0}]
+set_input_delay  {*}$outside -max $scan_budget [get_ports {scan_in* scan_en test_mode}]
+set_input_delay  {*}$outside -min 0            [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0            [get_ports scan_out*]
+
+# ===================================================================
+# Asynchronous resets
+# ===================================================================
+
+# rst_n enters a two-stage synchronizer and axi_rst_n clears the AXI
+# registers at once, so neither is timed against a clock. Each is held to
+# one clk period from its pin to every register it reaches.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n axi_rst_n}]
+
+# Both resets are asserted for at least 8 clk cycles and released through
+# synchronizers, so their pins carry no hold check.
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
