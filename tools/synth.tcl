@@ -43,6 +43,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Build
 # ===================================================================
 
+# A late derate 5% over the layout's leaves room for what placement loses
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 set_layout_estimate -figures {wires 1.5 wire_lag 0.7 latency_buffers 2.6 latency_growth 0.3}
 
 synthesize -effort medium -stages $out_dir/stages
