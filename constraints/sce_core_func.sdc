@@ -37,11 +37,12 @@ set_load 10 [all_outputs]
 
 # Every input is launched by a top register in the band (the distributor's
 # per-core output register for wr_*, the reset pipeline register for rst_n)
-# and crosses one long M7 wire down to the north pins. The top gets 40% of
-# the period for clock-to-output and that wire. Results, credits and job
-# status go to top registers in the band, which get 40% for the wire back
-# and their setup. The core keeps 60% less uncertainty on both sides.
-set input_share  0.40
+# and crosses at most one M7 wire of about 200 um, over the upper core, to
+# the north pins of a lower core. Clock-to-output, that wire and its one
+# repeater take about 170 ps at SS, so the top gets 30% of the period.
+# Results, credits and job status go to top registers in the band, which
+# get 40% for the same wire back and their setup.
+set input_share  0.30
 set output_share 0.40
 
 set outside [at_mean_arrival clk]

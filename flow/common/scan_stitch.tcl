@@ -45,7 +45,7 @@ if {$total < $chain_count} {
 # Chains are vertical stripes of equal count. Each runs up the west half
 # of its stripe and back down the east half, in bands of ten rows walked
 # in alternate directions, so it starts and ends near the south edge.
-set band [expr {10 * [[lindex [$block getRows] 0] getSite] getHeight]}]
+set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
 proc serpentine {group band upward} {
   set keyed {}
@@ -120,27 +120,41 @@ proc input_source {net} {
   return $net
 }
 
-# The input pin of the first buffer in front of an output port; the RTL
-# drives scan_out from a tie cell through buffers.
+# The input pin of the first buffer in front of an output port. The RTL
+# drives scan_out from a tie cell, and placement may have removed the
+# buffers between them; a port driven by the tie itself gets a new buffer.
 proc output_sink {net} {
+  set block [ord::get_db_block]
   while {1} {
     set driver "NULL"
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    if {$driver eq "NULL"} { return "NULL" }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} { return "NULL" }
-    set input [$inst findITerm A]
-    set upstream [$input getNet]
-    set source "NULL"
-    foreach iterm [$upstream getITerms] {
-      if {[$iterm isOutputSignal]} { set source $iterm }
+    set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    if {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm A]
+      set upstream [$input getNet]
+      set source "NULL"
+      foreach iterm [$upstream getITerms] {
+        if {[$iterm isOutputSignal]} { set source $iterm }
+      }
+      if {$source eq "NULL" || [string match TIE* [[[$source getInst] getMaster] getName]]} {
+        return $input
+      }
+      set net $upstream
+      continue
     }
-    if {$source eq "NULL" || [string match TIE* [[[$source getInst] getMaster] getName]]} {
-      return $input
-    }
-    set net $upstream
+    if {$driver ne "NULL"} { $driver disconnect }
+    set name "[$net getName]_scan_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] $name]
+    set bterm [lindex [$net getBTerms] 0]
+    $buffer setLocation [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    set hold [odb::dbNet_create $block "[$net getName]_scan_tie"]
+    [$buffer findITerm A] connect $hold
+    if {$driver ne "NULL"} { $driver connect $hold }
+    return [$buffer findITerm A]
   }
 }
 
@@ -154,7 +168,6 @@ puts $order_channel "# chain\tposition\tinstance"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set source [input_source [port_net "scan_in\[$chain\]"]]
   set sink   [output_sink  [port_net "scan_out\[$chain\]"]]
-  if {$sink eq "NULL"} { utl::error FLW 113 "scan_stitch: scan_out\[$chain\] has no buffer from a tie cell" }
 
   set position 0
   foreach cell [lindex $chains $chain] {
@@ -173,9 +186,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set tie_net [$sink getNet]
   $sink disconnect
   $sink connect $source
-  if {[llength [$tie_net getITerms]] == 1} {
-    set tie [[lindex [$tie_net getITerms] 0] getInst]
-    odb::dbInst_destroy $tie
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1} {
+    foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
     odb::dbNet_destroy $tie_net
   }
 }

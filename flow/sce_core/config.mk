@@ -51,6 +51,7 @@ export CORE_L1_SHARE       = 0.5
 export FOOTPRINT_TCL       = $(FLOW_ROOT)/flow/sce_core/pins.tcl
 export TAPCELL_TCL         = $(FLOW_ROOT)/flow/sce_core/tapcell.tcl
 export PDN_TCL             = $(FLOW_ROOT)/flow/sce_core/pdn.tcl
+export PRE_FLOORPLAN_TCL   = $(FLOW_ROOT)/flow/common/dont_use.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/flow/common/scan_swap.tcl
 
 # ===================================================================
@@ -61,6 +62,7 @@ export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS           = 8
 export SCAN_CHAIN_FILE       = $(CORE_BUILD)/scan_chains.tsv
+export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L
 
 # ===================================================================
 # Clock tree

@@ -63,15 +63,15 @@ set column_d    [expr {$core_right - $macro_width}]
 # ===================================================================
 
 # Line buffer banks 0 to 3, pins east toward L1
-place_column {*u_linebuf*bank?0?*u_ram* *u_linebuf*bank?1?*u_ram* \
-              *u_linebuf*bank?2?*u_ram* *u_linebuf*bank?3?*u_ram*} $column_a $column_base MY
+place_column {*u_linebuf*bank*0*u_ram* *u_linebuf*bank*1*u_ram* \
+              *u_linebuf*bank*2*u_ram* *u_linebuf*bank*3*u_ram*} $column_a $column_base MY
 
 # Line buffer banks 4 to 7, pins west toward L1
-place_column {*u_linebuf*bank?4?*u_ram* *u_linebuf*bank?5?*u_ram* \
-              *u_linebuf*bank?6?*u_ram* *u_linebuf*bank?7?*u_ram*} $column_b $column_base R0
+place_column {*u_linebuf*bank*4*u_ram* *u_linebuf*bank*5*u_ram* \
+              *u_linebuf*bank*6*u_ram* *u_linebuf*bank*7*u_ram*} $column_b $column_base R0
 
 # Weight banks 0 and 1, back to back with column B, pins east toward L2
-place_column {*u_wbank*weight_bank?0?*u_ram* *u_wbank*weight_bank?1?*u_ram*} $column_c $column_base MY
+place_column {*u_wbank*weight_bank*0*u_ram* *u_wbank*weight_bank*1*u_ram*} $column_c $column_base MY
 
 # Metadata bank beside the MAC columns, pins west toward L2
 set meta_base [snap [expr {$core_bottom + ($core_top - $core_bottom - 42.0) / 2}] $row_height]

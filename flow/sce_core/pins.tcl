@@ -9,10 +9,14 @@ set die_right [ord::dbu_to_microns [$die xMax]]
 set die_top   [ord::dbu_to_microns [$die yMax]]
 set die_base  [ord::dbu_to_microns [$die yMin]]
 
-set track_offset 0.012
-set track_pitch  0.048
-set pin_size     {0.024 0.288}
-set edge_margin  4.0
+# Hooks are sourced inside a procedure, so shared values live in a namespace
+namespace eval core_pins {
+  variable track_offset 0.012
+  variable track_pitch  0.048
+  variable pin_size     {0.024 0.288}
+}
+set pin_size    $core_pins::pin_size
+set edge_margin 4.0
 
 proc port_names {pattern} {
   set names {}
@@ -23,13 +27,14 @@ proc port_names {pattern} {
 }
 
 proc on_track {x} {
-  global track_offset track_pitch
+  variable ::core_pins::track_offset
+  variable ::core_pins::track_pitch
   return [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
 }
 
 # Spread names evenly between two x positions on one edge, one track each
 proc place_row {names left right y} {
-  global pin_size
+  set pin_size $::core_pins::pin_size
   set count [llength $names]
   if {$count == 0} return
   set step [expr {($right - $left) / $count}]

@@ -63,7 +63,7 @@ $(CORE_STAMPS)/synth: $(CELLS_STAMP) FORCE
 
 $(CORE_STAMPS)/floorplan: $(CORE_STAMPS)/synth FORCE
 	$(call staged,$@,$(CORE_NETLIST) $(CORE_FLOW_SDC) $(CORE_SETTINGS) flow/sce_core/macros.tcl \
-	  flow/sce_core/pins.tcl flow/sce_core/tapcell.tcl flow/sce_core/pdn.tcl flow/common/scan_swap.tcl,\
+	  flow/sce_core/pins.tcl flow/sce_core/tapcell.tcl flow/sce_core/pdn.tcl flow/common/scan_swap.tcl flow/common/dont_use.tcl,\
 	  $(CORE_PNR) do-yosys do-1_synth do-floorplan)
 
 $(CORE_STAMPS)/place: $(CORE_STAMPS)/floorplan FORCE
