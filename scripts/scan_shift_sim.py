@@ -833,12 +833,13 @@ def read_order(path):
             words = line.split()
             if len(words) < 3 or words[0].startswith("#"):
                 continue
-            chains.setdefault(int(words[0]), []).append((int(words[1]), words[2]))
+            chains.setdefault(int(words[0]), []).append((int(words[1]), plain_name(words[2])))
     return {chain: [name for position, name in sorted(entries)] for chain, entries in chains.items()}
 
 
 def plain_name(name):
-    return name[1:] if name.startswith("\\") else name
+    """Instance name without Verilog or database escapes."""
+    return name.replace("\\", "")
 
 
 def main():
