@@ -469,7 +469,6 @@ def read_netlists(paths):
                         if depth == 0:
                             break
                     connections[pin] = statement[start + 1:position - 1]
-                    position += 0
                 module.instances.append((master, name, connections))
             if tokens[end] == "endmodule":
                 module = None
