@@ -193,6 +193,8 @@ module rognac_sce
   logic [3:0][21:0]         scale_entry;
   logic                     packet_valid;
   logic                     packet_ready;
+  logic                     packet_sent;
+  logic                     sent_mode;
   logic [OUT_HEAD_BITS-1:0] packet_head;
   logic [OUT_FLIT_BITS-1:0] packet_data;
   logic [NUM_CORES-1:0]     job_done;
@@ -214,6 +216,8 @@ module rognac_sce
     .scale_entry  (scale_entry),
     .packet_valid (packet_valid),
     .packet_ready (packet_ready),
+    .packet_sent  (packet_sent),
+    .sent_mode    (sent_mode),
     .packet_head  (packet_head),
     .packet_data  (packet_data)
   );
@@ -223,6 +227,8 @@ module rognac_sce
     .rst_n          (rst_sync_n),
     .packet_valid   (packet_valid),
     .packet_ready   (packet_ready),
+    .packet_sent    (packet_sent),
+    .sent_mode      (sent_mode),
     .packet_head    (packet_head),
     .packet_data    (packet_data),
     .noc_out_valid  (noc_out_valid),

@@ -24,21 +24,40 @@ module sce_collect
 
   output logic                                   packet_valid,
   input  logic                                   packet_ready,
+  input  logic                                   packet_sent,
+  input  logic                                   sent_mode,
   output logic [OUT_HEAD_BITS-1:0]               packet_head,
   output logic [OUT_FLIT_BITS-1:0]               packet_data
 );
 
-  localparam int RESULT_BITS = 128 + 4 + 8 + 6 + 3;
+  localparam int RESULT_BITS = 128 + 4 + 8 + 6 + 3 + 3;
 
   // =================================================================
   // Result buffers
   // =================================================================
 
+  // A core's results keep their order, so the slot of each result in its
+  // output flit is counted as it arrives and stored with it
+  logic [NUM_CORES-1:0][1:0]             push_slot;
+  logic [NUM_CORES-1:0]                  push_emit;
   logic [NUM_CORES-1:0]                  buffer_valid;
   logic [NUM_CORES-1:0][RESULT_BITS-1:0] buffer_head;
   logic [NUM_CORES-1:0]                  buffer_pop;
+  logic [NUM_CORES-1:0]                  head_emit;
+  logic [NUM_CORES-1:0]                  head_mode;
 
   for (genvar core = 0; core < NUM_CORES; core++) begin : gen_buffer
+    assign push_emit[core] = res_mode[core] | res_row_end[core] | res_job_end[core]
+                           | (push_slot[core] == 2'd3);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        push_slot[core] <= '0;
+      end else if (res_valid[core]) begin
+        push_slot[core] <= push_emit[core] ? 2'd0 : push_slot[core] + 1'b1;
+      end
+    end
+
     sce_result_buffer #(
       .WIDTH (RESULT_BITS)
     ) u_buffer (
@@ -46,23 +65,39 @@ module sce_collect
       .rst_n     (rst_n),
       .push      (res_valid[core]),
       .push_data ({res_data[core], res_group[core], res_row[core], res_x[core],
-                   res_mode[core], res_row_end[core], res_job_end[core]}),
+                   res_mode[core], res_row_end[core], res_job_end[core],
+                   push_slot[core], push_emit[core]}),
       .credit    (res_credit[core]),
       .valid     (buffer_valid[core]),
       .head_data (buffer_head[core]),
       .pop       (buffer_pop[core])
     );
+
+    assign head_mode[core] = buffer_head[core][5];
+    assign head_emit[core] = buffer_head[core][0];
   end
 
   // =================================================================
   // Round-robin arbiter
   // =================================================================
 
+  // INT8 results that finish a flit are held back while three packets are already
+  // on their way out. Other cores' results fill those cycles, which spreads the
+  // cores' flit ends apart and keeps the lanes from stalling on the out queue.
+  // INT32 results are not held, since each of them ends a packet.
   logic                 advance;
+  logic [1:0]           packets_out;
+  logic                 packet_issued;
+  logic                 packet_left;
+  logic                 emit_allowed;
+  logic [NUM_CORES-1:0] eligible;
   logic [2:0]           last_grant;
   logic [NUM_CORES-1:0] after_last;
   logic                 grant_valid;
   logic [2:0]           grant;
+
+  assign emit_allowed = (packets_out != 2'd3);
+  assign eligible     = buffer_valid & (~head_emit | head_mode | {NUM_CORES{emit_allowed}});
 
   always_comb begin
     for (int core = 0; core < NUM_CORES; core++) begin
@@ -73,18 +108,18 @@ module sce_collect
   always_comb begin
     grant = '0;
     for (int core = NUM_CORES - 1; core >= 0; core--) begin
-      if (buffer_valid[core]) begin
+      if (eligible[core]) begin
         grant = 3'(core);
       end
     end
     for (int core = NUM_CORES - 1; core >= 0; core--) begin
-      if (buffer_valid[core] & after_last[core]) begin
+      if (eligible[core] & after_last[core]) begin
         grant = 3'(core);
       end
     end
   end
 
-  assign grant_valid = advance & (buffer_valid != '0);
+  assign grant_valid = advance & (eligible != '0);
 
   always_comb begin
     for (int core = 0; core < NUM_CORES; core++) begin
@@ -111,25 +146,23 @@ module sce_collect
   logic         issue_mode;
   logic         issue_row_end;
   logic         issue_job_end;
+  logic [1:0]   issue_slot;
+  logic         issue_emit;
 
-  assign {issue_data, issue_group, issue_row, issue_x,
-          issue_mode, issue_row_end, issue_job_end} = buffer_head[grant];
+  assign {issue_data, issue_group, issue_row, issue_x, issue_mode,
+          issue_row_end, issue_job_end, issue_slot, issue_emit} = buffer_head[grant];
 
   assign scale_group = issue_group;
 
-  // Slot of the next result in each core's open flit, counted at issue
-  logic [NUM_CORES-1:0][1:0] open_slot;
-  logic [1:0]                issue_slot;
-  logic                      issue_emit;
-
-  assign issue_slot = open_slot[grant];
-  assign issue_emit = issue_mode | issue_row_end | issue_job_end | (issue_slot == 2'd3);
+  // INT8 packets issued and not yet sent
+  assign packet_issued = grant_valid & issue_emit & ~issue_mode;
+  assign packet_left   = packet_sent & ~sent_mode;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      open_slot <= '0;
-    end else if (grant_valid) begin
-      open_slot[grant] <= issue_emit ? 2'd0 : issue_slot + 1'b1;
+      packets_out <= '0;
+    end else begin
+      packets_out <= packets_out + 2'(packet_issued) - 2'(packet_left);
     end
   end
 

@@ -10,6 +10,8 @@ module sce_noc_tx
 
   input  logic                     packet_valid,
   output logic                     packet_ready,
+  output logic                     packet_sent,
+  output logic                     sent_mode,
   input  logic [OUT_HEAD_BITS-1:0] packet_head,
   input  logic [OUT_FLIT_BITS-1:0] packet_data,
 
@@ -44,6 +46,8 @@ module sce_noc_tx
   assign pop          = send & head_sent;
   assign packet_ready = (queue_count != 2'(PACKETS)) | pop;
   assign push         = packet_valid & packet_ready;
+  assign packet_sent  = pop;
+  assign sent_mode    = queue_head[read_index][3];
 
   always_ff @(posedge clk) begin
     if (push) begin

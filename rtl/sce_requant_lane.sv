@@ -78,20 +78,14 @@ module sce_requant_lane (
 
   assign {tree_carry, tree_sum} = compress(level_3[0], level_3[1], level_3[2]);
 
-  logic [SUM_BITS-1:0] round;
-
-  assign round = (shift == '0) ? '0 : SUM_BITS'(1) << (shift - 1'b1);
-
   logic [SUM_BITS-1:0] sum_1;
   logic [SUM_BITS-1:0] carry_1;
-  logic [SUM_BITS-1:0] round_1;
   logic [5:0]          shift_1;
   logic                mode_1;
 
   always_ff @(posedge clk) begin
     sum_1   <= tree_sum;
     carry_1 <= tree_carry;
-    round_1 <= round;
     shift_1 <= shift;
     mode_1  <= mode;
   end
@@ -100,23 +94,41 @@ module sce_requant_lane (
   // Stage 2  carry-propagate sum
   // =================================================================
 
+  // The rounding term is not added here. Adding 2**(shift-1) before the shift
+  // equals adding bit shift-1 of the sum after it, which stage 3 does on 8 bits.
+
   logic signed [SUM_BITS-1:0] sum;
   logic        [SUM_BITS-1:0] upper_mask;
+  logic        [5:0]          coarse;
+  logic        [7:0]          fine;
   logic signed [SUM_BITS-1:0] sum_2;
   logic        [SUM_BITS-1:0] upper_mask_2;
-  logic        [5:0]          shift_2;
+  logic        [5:0]          coarse_2;
+  logic        [7:0]          fine_2;
+  logic                       zero_2;
   logic                       mode_2;
 
-  // The product stays below 2**47 in size, so 49 bits hold the rounded sum of every shift under 48
-  assign sum = sum_1 + carry_1 + round_1;
+  assign sum = sum_1 + carry_1;
 
   // Sum bits from shift + 7 up must all equal the sign, or the shifted value leaves INT8
-  assign upper_mask = {SUM_BITS{1'b1}} << (7'(shift_1) + 7'd7);
+  assign upper_mask = ({SUM_BITS{1'b1}} << 7) << shift_1;
+
+  // The shift is split into one-hot steps of 8 bits and of 1 bit for the next stage
+  always_comb begin
+    for (int step = 0; step < 6; step++) begin
+      coarse[step] = (shift_1[5:3] == 3'(step));
+    end
+    for (int step = 0; step < 8; step++) begin
+      fine[step] = (shift_1[2:0] == 3'(step));
+    end
+  end
 
   always_ff @(posedge clk) begin
     sum_2        <= sum;
     upper_mask_2 <= upper_mask;
-    shift_2      <= shift_1;
+    coarse_2     <= coarse;
+    fine_2       <= fine;
+    zero_2       <= (shift_1 >= 6'd48);
     mode_2       <= mode_1;
   end
 
@@ -124,27 +136,52 @@ module sce_requant_lane (
   // Stage 3  arithmetic shift and saturation
   // =================================================================
 
-  logic        [7:0]          shifted;
-  logic                       negative;
-  logic                       above;
-  logic                       below;
-  logic        [7:0]          saturated;
+  logic [SUM_BITS:0] doubled;
+  logic [15:0]       coarse_shifted;
+  logic [8:0]        window;
+  logic [7:0]        truncated;
+  logic              round_bit;
+  logic              negative;
+  logic              above;
+  logic              below;
+  logic [7:0]        saturated;
 
-  assign shifted  = 8'(sum_2 >>> shift_2);
-  assign negative = sum_2[SUM_BITS-1];
-  assign above    = ~negative & ((sum_2 & upper_mask_2) != '0);
-  assign below    = negative & ((~sum_2 & upper_mask_2) != '0);
+  // The window holds the 8 shifted bits over the bit below them, which is 0 at shift 0
+  assign doubled = {sum_2, 1'b0};
 
-  // Every shift of 48 or more gives 0
   always_comb begin
-    if (shift_2 >= 6'd48) begin
+    coarse_shifted = '0;
+    for (int step = 0; step < 6; step++) begin
+      if (coarse_2[step]) begin
+        coarse_shifted = coarse_shifted | 16'($signed(doubled) >>> (8 * step));
+      end
+    end
+    window = '0;
+    for (int step = 0; step < 8; step++) begin
+      if (fine_2[step]) begin
+        window = window | 9'(coarse_shifted >> step);
+      end
+    end
+  end
+
+  assign truncated = window[8:1];
+  assign round_bit = window[0];
+  assign negative  = sum_2[SUM_BITS-1];
+  assign above     = ~negative & ((sum_2 & upper_mask_2) != '0);
+  assign below     = negative & ((~sum_2 & upper_mask_2) != '0);
+
+  // The product stays below 2**47 in size, so every shift of 48 or more gives 0
+  always_comb begin
+    if (zero_2) begin
       saturated = '0;
     end else if (above) begin
       saturated = 8'h7f;
     end else if (below) begin
       saturated = 8'h80;
+    end else if (truncated == 8'h7f) begin
+      saturated = 8'h7f;
     end else begin
-      saturated = shifted;
+      saturated = truncated + 8'(round_bit);
     end
   end
 
