@@ -74,10 +74,12 @@ set_output_delay {*}$axi_outside -min 0   $axi_outputs
 set_output_delay {*}$outside -max 320 [get_ports {irq axi_clk_phase}]
 set_output_delay {*}$outside -min 0   [get_ports {irq axi_clk_phase}]
 
-# Scan and test ports, at half the period
+# Scan chain ports, at half the period. scan_en and test_mode are held
+# constant in this mode and get no budget, so the layout flow buffers
+# scan_en for slew alone.
 set scan_budget [expr {$clk_period / 2.0}]
-set_input_delay  {*}$outside -max $scan_budget [get_ports {scan_in* scan_en test_mode}]
-set_input_delay  {*}$outside -min 0            [get_ports {scan_in* scan_en test_mode}]
+set_input_delay  {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0            [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0            [get_ports scan_out*]
 
