@@ -1,0 +1,89 @@
+# ===================================================================
+# config.mk  Layout settings of the cluster top
+# ===================================================================
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+REPO_DIR := $(abspath $(FLOW_DIR)/../..)
+
+export DESIGN_NAME     = rognac_sce
+export DESIGN_NICKNAME = rognac_sce
+export PLATFORM        = asap7
+
+# ===================================================================
+# Inputs
+# ===================================================================
+
+TOP_BUILD   ?= $(REPO_DIR)/build/rognac_sce
+TOP_NETLIST ?= $(TOP_BUILD)/synth/rognac_sce.v
+CORE_VIEWS  ?= $(REPO_DIR)/build/sce_core/views
+
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(REPO_DIR)/constraints/rognac_sce_func.sdc
+export TOP_SDC_FILE        = $(SDC_FILE)
+export SCAN_EN_FREE        = 1
+
+export ADDITIONAL_LEFS = $(CORE_VIEWS)/sce_core.lef
+export ADDITIONAL_GDS  = $(CORE_VIEWS)/sce_core.gds
+export ADDITIONAL_LIBS = $(CORE_VIEWS)/sce_core_slow.lib
+
+# ===================================================================
+# Libraries and corners
+# ===================================================================
+
+export ASAP7_USE_VT   = RVT LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CORE_VIEWS)/sce_core_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CORE_VIEWS)/sce_core_fast.lib
+
+# ===================================================================
+# Floorplan
+# ===================================================================
+
+export DIE_AREA  := $(shell tclsh $(FLOW_DIR)/outline.tcl die  $(CORE_VIEWS)/sce_core.lef)
+export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl core $(CORE_VIEWS)/sce_core.lef)
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/place_cores.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/route.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/common/scan_swap.tcl
+
+# ===================================================================
+# Placement
+# ===================================================================
+
+export PLACE_DENSITY = 0.55
+
+# The top's own flops form chains 48 to 51, stitched by location
+export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS           = 4
+export SCAN_FIRST_CHAIN      = 48
+export SCAN_CHAIN_FILE       = $(TOP_BUILD)/scan_chains.tsv
+
+# ===================================================================
+# Clock tree
+# ===================================================================
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is judged flat across the core boundary later, where it reads a
+# few ps worse than against the core's timing views.
+export HOLD_SLACK_MARGIN = 25
+
+# ===================================================================
+# Routing and reports
+# ===================================================================
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+export SKIP_REPORT_METRICS  = 1
+
+export NUM_CORES = 4

@@ -1,0 +1,55 @@
+# ===================================================================
+# pdn.tcl  Top power grid on M8 and M9 over the cores
+# ===================================================================
+
+# ===================================================================
+# Supplies
+# ===================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
+
+# ===================================================================
+# Band and channel rows
+# ===================================================================
+
+# M5 and M6 are blocked over the cores, so these straps exist only in
+# the band, the channels and their rows.
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.500
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+
+# ===================================================================
+# Top straps
+# ===================================================================
+
+# One VDD and one VSS strap every 10.8 um on both layers. M9 crosses the
+# cores' M6 supply pins, M8 meshes the M9 straps.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.8 -offset 2.7
+
+# ===================================================================
+# Vias
+# ===================================================================
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The default cut arrays break the V6 spacing rule (45 nm) and the V8
+# rule on wide wires, so every stack from M6 up uses cuts 0.12 um apart.
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.12
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.12
+
+# ===================================================================
+# Cores
+# ===================================================================
+
+# Each core's M6 supply pins take stacked vias from every M9 strap that
+# crosses them. Nothing else of the top grid enters a core.
+define_pdn_grid -name core_pins -macro -cells sce_core -voltage_domains CORE
+add_pdn_connect -grid core_pins -layers {M6 M9} -cut_pitch 0.12

@@ -1,0 +1,103 @@
+# ===================================================================
+# rognac_sce.mk  Cluster top build targets
+# ===================================================================
+
+TOP_BUILD  := $(BUILD)/rognac_sce
+TOP_SYNTH  := $(TOP_BUILD)/synth
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_ORFS   := $(TOP_BUILD)/orfs
+TOP_RESULT := $(TOP_ORFS)/results/asap7/rognac_sce/base
+TOP_STAGES := $(TOP_BUILD)/stages
+
+TOP_NETLIST    := $(TOP_SYNTH)/rognac_sce.v
+TOP_FUNC_SDC   := constraints/rognac_sce_func.sdc
+TOP_SDC_FILES  := $(TOP_FUNC_SDC) constraints/rognac_sce_shift.sdc constraints/rognac_sce_common.sdc
+TOP_CORE_VIEWS ?= $(CORE_VIEWS)
+TOP_CORE_STAMP ?= $(CORE_STAMPS)/views
+
+# The top's own units: every file of the cluster that the core does not
+# use, after the package and the clock gate wrapper
+TOP_ALL_RTL  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/rognac_sce.json"))["files"]))')
+TOP_CORE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/sce_core.json"))["files"]))')
+TOP_RTL      := rtl/sce_pkg.sv rtl/sce_clock_gate.sv $(filter-out $(TOP_CORE_RTL),$(TOP_ALL_RTL))
+
+TOP_SETTINGS := $(wildcard flow/rognac_sce/*.tcl) flow/rognac_sce/config.mk $(TOP_SDC_FILES) \
+                $(CELLS_DIR)/dont_use.txt flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+
+TOP_PNR = $(PNR_MAKE) DESIGN_CONFIG=$(FLOW_ROOT)/flow/rognac_sce/config.mk WORK_HOME=$(TOP_ORFS) \
+  TOP_NETLIST=$(TOP_NETLIST) CORE_VIEWS=$(TOP_CORE_VIEWS) TOP_BUILD=$(TOP_BUILD) \
+  DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt)"
+
+.PHONY: synth-top top top-place top-cts top-grt top-route top-pictures
+
+synth-top:  $(TOP_STAMPS)/synth
+top-place:  $(TOP_STAMPS)/place
+top-cts:    $(TOP_STAMPS)/cts
+top-grt:    $(TOP_STAMPS)/grt
+top-route:  $(TOP_STAMPS)/route
+top:        $(TOP_STAMPS)/gds
+
+# ===================================================================
+# Synthesis
+# ===================================================================
+
+# The core is a macro here, known by its slow timing view
+$(TOP_STAMPS)/synth: $(CELLS_STAMP) $(TOP_CORE_STAMP) FORCE
+	$(call staged,$@,$(TOP_RTL) tools/synth.tcl $(TOP_SDC_FILES) $(CELLS_DIR)/dont_use.txt \
+	  $(TOP_CORE_VIEWS)/sce_core_slow.lib,\
+	  $(call synthesize,rognac_sce,$(TOP_RTL),$(FLOW_ROOT)/$(TOP_FUNC_SDC),$(TOP_SYNTH),\
+	    $(TOP_CORE_VIEWS)/sce_core_slow.lib) && \
+	  $(PYTHON) scripts/check_cells.py $(TOP_NETLIST) --macro sce_core > $(TOP_SYNTH)/cells.txt)
+
+# ===================================================================
+# Layout stages
+# ===================================================================
+
+$(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE
+	$(call staged,$@,$(TOP_NETLIST) $(TOP_SETTINGS) $(TOP_CORE_VIEWS)/sce_core.lef,\
+	  $(TOP_PNR) do-yosys do-1_synth do-floorplan)
+
+$(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan FORCE
+	$(call staged,$@,$(TOP_RESULT)/2_floorplan.odb $(TOP_SETTINGS),\
+	  $(TOP_PNR) do-place)
+
+$(TOP_STAMPS)/cts: $(TOP_STAMPS)/place FORCE
+	$(call staged,$@,$(TOP_RESULT)/3_place.odb $(TOP_SETTINGS) $(TOP_CORE_VIEWS)/sce_core_fast.lib,\
+	  $(TOP_PNR) do-cts)
+
+$(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts FORCE
+	$(call staged,$@,$(TOP_RESULT)/4_cts.odb $(TOP_SETTINGS),\
+	  $(TOP_PNR) do-5_1_grt)
+
+$(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
+	$(call staged,$@,$(TOP_RESULT)/5_1_grt.odb $(TOP_SETTINGS),\
+	  $(TOP_PNR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/route FORCE
+	$(call staged,$@,$(TOP_RESULT)/5_route.odb $(TOP_SETTINGS),\
+	  $(TOP_PNR) do-finish)
+
+$(TOP_STAMPS)/gds: $(TOP_STAMPS)/final FORCE
+	$(call staged,$@,$(TOP_RESULT)/6_final.odb $(TOP_CORE_VIEWS)/sce_core.gds,\
+	  $(TOP_PNR) do-gds)
+
+# ===================================================================
+# Stage pictures
+# ===================================================================
+
+# The router's databases are copied to DEF, which openroad draws
+TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+top-pictures:
+	mkdir -p $(TOP_STAGES)
+	for stage in 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final; do \
+	  [ -f $(TOP_RESULT)/$$stage.odb ] || continue; \
+	  STAGE_ODB=$(TOP_RESULT)/$$stage.odb STAGE_DEF=$(TOP_STAGES)/$$stage.def \
+	    $(call pnr_run,flow/rognac_sce/write_def.tcl,$(TOP_STAGES)/$$stage.def.log) && \
+	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_PICTURE_LEFS)" \
+	    CORE_LEF=$(TOP_CORE_VIEWS)/sce_core.lef STAGE_DEF=$(TOP_STAGES)/$$stage.def \
+	    STAGE_PNG=$(TOP_STAGES)/$$stage.png \
+	    $(PICTURE_TOOL) flow/rognac_sce/picture.tcl > $(TOP_STAGES)/$$stage.png.log 2>&1 || exit 1; \
+	done
