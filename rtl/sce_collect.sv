@@ -87,6 +87,7 @@ module sce_collect
   // INT32 results are not held, since each of them ends a packet.
   logic                 advance;
   logic [1:0]           packets_out;
+  logic [1:0]           packets_next;
   logic                 packet_issued;
   logic                 packet_left;
   logic                 emit_allowed;
@@ -96,7 +97,6 @@ module sce_collect
   logic                 grant_valid;
   logic [2:0]           grant;
 
-  assign emit_allowed = (packets_out != 2'd3);
   assign eligible     = buffer_valid & (~head_emit | head_mode | {NUM_CORES{emit_allowed}});
 
   always_comb begin
@@ -158,11 +158,15 @@ module sce_collect
   assign packet_issued = grant_valid & issue_emit & ~issue_mode;
   assign packet_left   = packet_sent & ~sent_mode;
 
+  assign packets_next = packets_out + 2'(packet_issued) - 2'(packet_left);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      packets_out <= '0;
+      packets_out  <= '0;
+      emit_allowed <= 1'b1;
     end else begin
-      packets_out <= packets_out + 2'(packet_issued) - 2'(packet_left);
+      packets_out  <= packets_next;
+      emit_allowed <= (packets_next != 2'd3);
     end
   end
 
