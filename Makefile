@@ -20,7 +20,7 @@ staged = @$(STAMP) check $(1) $(2) || { $(3) && $(STAMP) write $(1) $(2); }
 .PHONY: all cells test signoff clean FORCE
 FORCE:
 
-all: cells core core-views
+all: cells core core-views core-reports
 
 # ===================================================================
 # Approved cells

@@ -60,6 +60,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_ROOT)/flow/common/scan_swap.tcl
 
 export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/common/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_ROOT)/flow/common/post_resize.tcl
 export SCAN_CHAINS           = 8
 export SCAN_CHAIN_FILE       = $(CORE_BUILD)/scan_chains.tsv
 export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L

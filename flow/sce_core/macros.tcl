@@ -32,14 +32,18 @@ proc snap {value pitch} {
   return [expr {round($value / $pitch) * $pitch}]
 }
 
-# Stack macros upward from y, abutted, with the given orientation. The
-# origin is the lower left corner of the placed outline in every case.
+# Stack macros upward from y with the given orientation. The origin is
+# the lower left corner of the placed outline in every case. The topmost
+# pin of each SRAM lies 24 nm under its edge, and its whole-area M4
+# obstruction counts as wide metal (72 nm spacing), so banks stand two M4
+# pitches apart rather than abutted.
 proc place_column {patterns x y orient} {
+  set stack_gap 0.096
   foreach pattern $patterns {
     set inst [find_macro $pattern]
     set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-    set y [expr {$y + $height}]
+    set y [expr {$y + $height + $stack_gap}]
   }
   return $y
 }
@@ -48,9 +52,12 @@ proc place_column {patterns x y orient} {
 # Column positions
 # ===================================================================
 
-# Every full column is 168 um and is centred vertically on the row grid
-set column_height 168.0
-set column_base [snap [expr {$core_bottom + ($core_top - $core_bottom - $column_height) / 2}] $row_height]
+# Every full column is 168 um of SRAM and is centred vertically. Bases sit
+# on a 2.16 um grid, a multiple of both the row height and the M4 pitch,
+# so that every SRAM pin lies on an M4 track.
+set base_grid     2.16
+set column_height 168.288
+set column_base [snap [expr {$core_bottom + ($core_top - $core_bottom - $column_height) / 2}] $base_grid]
 
 set logic_width [expr {$core_right - $core_left - 4 * $macro_width}]
 set column_a    $core_left
@@ -74,7 +81,7 @@ place_column {*u_linebuf*bank*4*u_ram* *u_linebuf*bank*5*u_ram* \
 place_column {*u_wbank*weight_bank*0*u_ram* *u_wbank*weight_bank*1*u_ram*} $column_c $column_base MY
 
 # Metadata bank beside the MAC columns, pins west toward L2
-set meta_base [snap [expr {$core_bottom + ($core_top - $core_bottom - 42.0) / 2}] $row_height]
+set meta_base [snap [expr {$core_bottom + ($core_top - $core_bottom - 42.0) / 2}] $base_grid]
 place_column {*u_wbank*u_meta_ram*} $column_d $meta_base R0
 
 foreach inst [$block getInsts] {

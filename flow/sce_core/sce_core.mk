@@ -31,7 +31,7 @@ CORE_PNR = $(PNR_MAKE) DESIGN_CONFIG=$(FLOW_ROOT)/flow/sce_core/config.mk WORK_H
   CORE_BUILD=$(CORE_BUILD) CORE_NETLIST=$(CORE_NETLIST) CORE_FLOW_SDC=$(CORE_FLOW_SDC) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt)"
 
-.PHONY: synth-core core core-place core-cts core-grt core-views
+.PHONY: synth-core core core-place core-cts core-grt core-views core-reports
 
 synth-core: $(CORE_STAMPS)/synth
 core-place: $(CORE_STAMPS)/place
@@ -67,7 +67,7 @@ $(CORE_STAMPS)/floorplan: $(CORE_STAMPS)/synth FORCE
 	  $(CORE_PNR) do-yosys do-1_synth do-floorplan)
 
 $(CORE_STAMPS)/place: $(CORE_STAMPS)/floorplan FORCE
-	$(call staged,$@,$(CORE_RESULT)/2_floorplan.odb $(CORE_SETTINGS) flow/common/scan_stitch.tcl,\
+	$(call staged,$@,$(CORE_RESULT)/2_floorplan.odb $(CORE_SETTINGS) flow/common/scan_stitch.tcl flow/common/post_resize.tcl,\
 	  $(CORE_PNR) do-place)
 
 $(CORE_STAMPS)/cts: $(CORE_STAMPS)/place FORCE
@@ -109,3 +109,33 @@ $(CORE_STAMPS)/views: $(CORE_STAMPS)/gds FORCE
 	  cp $(CORE_RESULT)/6_final.def $(CORE_VIEWS)/sce_core.def && \
 	  cp $(CORE_RESULT)/6_final.v $(CORE_VIEWS)/sce_core.v && \
 	  cp $(CORE_RESULT)/6_final.spef $(CORE_VIEWS)/sce_core.spef)
+
+# ===================================================================
+# Stage reports and pictures
+# ===================================================================
+
+CORE_REPORTS      := $(CORE_BUILD)/reports
+
+CORE_PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+                       asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                       asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+
+# $(call core_report,STAGE)
+core_report = REPORT_ODB=$(CORE_RESULT)/$(1).odb REPORT_SDC=$(CORE_RESULT)/$(1).sdc REPORT_DIR=$(CORE_REPORTS) \
+  $(if $(filter 6_final,$(1)),REPORT_SPEF=$(CORE_RESULT)/6_final.spef) \
+  SLOW_LIBS="$(CORE_VIEW_LIBS_slow)" FAST_LIBS="$(CORE_VIEW_LIBS_fast)" \
+  FLOW_ROOT=$(FLOW_ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  $(call pnr_run,flow/common/stage_report.tcl,$(CORE_REPORTS)/$(1).log)
+
+$(CORE_STAMPS)/reports: $(CORE_STAMPS)/gds FORCE
+	$(call staged,$@,$(CORE_RESULT)/6_final.odb flow/common/stage_report.tcl flow/common/picture.tcl,\
+	  mkdir -p $(CORE_REPORTS) && \
+	  $(foreach stage,3_place 4_cts 5_1_grt 6_final,$(call core_report,$(stage)) &&) \
+	  PICTURE_LEFS="$(CORE_PICTURE_LEFS)" PICTURE_DEF=$(CORE_RESULT)/6_final.def \
+	    PICTURE_PNG=$(CORE_REPORTS)/sce_core.png $(PICTURE_TOOL) flow/common/picture.tcl \
+	    > $(CORE_REPORTS)/picture.log 2>&1 && \
+	  $(PYTHON) scripts/check_cells.py $(CORE_RESULT)/6_final.def --macro fakeram_256x64 --macro fakeram_256x128 \
+	    | tee $(CORE_REPORTS)/cells.txt && \
+	  grep -h . $(CORE_REPORTS)/*.figures)
+
+core-reports: $(CORE_STAMPS)/reports
