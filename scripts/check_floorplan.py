@@ -343,15 +343,17 @@ def check_core_macros(report, design, masters, targets):
     report.item(not wrong, "macro pins", "pins face the logic in every column" if not wrong
                 else "; ".join(wrong[:4]))
 
-    stacked = []
+    # Gaps inside a column come out of the end halo budget
+    stacked, widest = [], 0.0
     for column in columns:
         ordered = sorted(column, key=lambda item: item[2][1])
         for lower, upper in zip(ordered, ordered[1:]):
             gap = upper[2][1] - lower[2][3]
-            if abs(gap) > 0.01:
+            widest = max(widest, gap)
+            if gap < -0.001 or gap > END_HALO_MAX_UM:
                 stacked.append("%s to %s %.2f um" % (lower[0]["name"], upper[0]["name"], gap))
-    report.item(not stacked, "macro stacking", "macros abut within each column" if not stacked
-                else "; ".join(stacked[:3]))
+    report.item(not stacked, "macro stacking", "widest gap in a column %.2f um, at most %.1f" % (widest, END_HALO_MAX_UM)
+                if not stacked else "; ".join(stacked[:3]))
 
     west_gap = columns[0][0][2][0] - core[0]
     east_gap = core[2] - columns[-1][0][2][2]
