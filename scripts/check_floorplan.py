@@ -273,6 +273,10 @@ def check_utilization(report, design, masters, level):
     if core is None:
         report.item(False, "utilization", "no rows in the DEF")
         return
+
+    # Rows are cut away under the top's blocks, which still lie in its core
+    for component, master, box in macro_list(design, masters):
+        core = [min(core[0], box[0]), min(core[1], box[1]), max(core[2], box[2]), max(core[3], box[3])]
     area = (core[2] - core[0]) * (core[3] - core[1])
     cells, macros, missing = 0.0, 0.0, set()
     for component in design["components"]:
@@ -517,7 +521,7 @@ def check_chains(report, design, masters, settings, targets, level):
         passed = passed and len(through) == targets["block_rows"] * targets["block_columns"] and all(
             count == targets["block_chains"] for count in counts)
     for key, value in settings.items():
-        if "SCAN" in key and "CHAIN" in key and value.isdigit():
+        if re.match(r"SCAN_?CHAINS$", key) and value.isdigit():
             detail += ", %s = %s" % (key, value)
             passed = passed and int(value) in (targets["chains"], own + sum(len(p) for p in through.values()))
     if loose:
