@@ -779,7 +779,7 @@ module scan_shift_tb;
 
       // Compare bits that have crossed the whole chain
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle >= LENGTH[chain]) begin
+        if (LENGTH[chain] > 0 && cycle >= LENGTH[chain]) begin
           checked[chain]++;
           if ($isunknown(scan_out[chain])) begin
             unknowns[chain]++;
@@ -801,7 +801,7 @@ module scan_shift_tb;
       $display("CHAIN %%0d length %%0d invert %%0d checked %%0d mismatches %%0d unknown %%0d first_bad %%0d",
                chain, LENGTH[chain], INVERT[chain], checked[chain], mismatches[chain],
                unknowns[chain], first_bad[chain]);
-      if (mismatches[chain] != 0 || unknowns[chain] != 0 || checked[chain] < 32) failed_chains++;
+      if (LENGTH[chain] > 0 && (mismatches[chain] != 0 || unknowns[chain] != 0 || checked[chain] < 32)) failed_chains++;
     end
     if (failed_chains != 0) begin
       $display("SCAN FAIL %%0d of %%0d chains", failed_chains, CHAINS);
@@ -918,19 +918,25 @@ def main():
                 else:
                     print("order chain %2d matches scan_out[%d], %d registers" % (chain, match[0], len(names)))
 
-    if faults:
-        for fault in faults:
-            print("fault: " + fault)
-        print("SCAN FAIL %s: %d faults in the chain trace" % (options.top, len(faults)))
-        return 1
-    if options.trace_only:
+    for fault in faults:
+        print("fault: " + fault)
+    if options.trace_only or not any(lengths):
+        if faults:
+            print("SCAN FAIL %s: %d faults in the chain trace" % (options.top, len(faults)))
+            return 1
         print("SCAN PASS %s: %d chains traced (trace only)" % (options.top, chains))
         return 0
+
+    # Chains that failed the trace are left out of the shift
+    broken = set(int(fault.split()[1].rstrip(":")) for fault in faults
+                 if fault.startswith("chain ") and "in shift mode" not in fault or "does not" in fault)
+    lengths = [0 if chain in broken else length for chain, length in enumerate(lengths)]
 
     # Shift simulation
     os.makedirs(options.out, exist_ok=True)
     bench = os.path.join(options.out, "scan_shift_tb.sv")
     write_bench(bench, top, lengths, inversions, options.extra_cycles)
+
     macro_models = options.macro_models
     if macro_models is None:
         macro_models = sorted(glob.glob(os.path.join(ROOT, "tb/models/fakeram_*.sv")))
@@ -945,6 +951,10 @@ def main():
     for line in text.splitlines():
         if line.startswith("CHAIN") or line.startswith("SCAN"):
             print(line)
+    if faults:
+        print("SCAN FAIL %s: %d faults in the chain trace, %d chains shifted (simulation exit %d)"
+              % (options.top, len(faults), sum(1 for length in lengths if length), status))
+        return 1
     if status == 0 and "SCAN PASS" in text and "SCAN FAIL" not in text:
         print("SCAN PASS %s: %d chains, lengths %d to %d, %d registers"
               % (options.top, chains, min(lengths), max(lengths), len(on_chain)))
