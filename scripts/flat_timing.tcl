@@ -73,7 +73,12 @@ read_verilog [need_file [setting FLAT_BLOCK_NETLIST]]
 read_verilog [need_file [setting FLAT_TOP_NETLIST]]
 link_design $top
 
-read_spef [need_file [setting FLAT_TOP_SPEF_$corner_key]]
+# A top without parasitics yet can be timed as "none"; the run then fails
+# on its unannotated nets but still gives the block's paths.
+set top_spef [setting FLAT_TOP_SPEF_$corner_key]
+if {$top_spef ne "none"} {
+  read_spef [need_file $top_spef]
+}
 set block_spef [need_file [setting FLAT_BLOCK_SPEF_$corner_key]]
 set instances [get_cells -hierarchical -filter "ref_name == $block"]
 if {[llength $instances] == 0} {
@@ -111,8 +116,8 @@ foreach line [split [read $annotation] "\n"] {
 }
 close $annotation
 
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance} -digits 1 > $report_file.max
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance} -digits 1 > $report_file.min
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance} -digits 1 > $report_file.max
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew capacitance} -digits 1 > $report_file.min
 
 set output [open $report_file w]
 set passed 1
@@ -125,6 +130,32 @@ foreach min_max {max min} check {setup hold} {
     if {$slack < 0} {
       set passed 0
     }
+  }
+  puts $line
+  puts $output $line
+
+  # Worst path's ends, from the sorted report
+  set paths [open $report_file.$min_max]
+  set text [read $paths]
+  close $paths
+  if {[regexp {Startpoint: (\S+)[^\n]*\nEndpoint: (\S+)} $text -> from to]} {
+    set line [format "FLAT %-4s %-5s from %s to %s" $corner $check $from $to]
+    puts $line
+    puts $output $line
+  }
+}
+
+# Paths that cross a block boundary, which neither level times alone
+set boundary [get_pins -of_objects $instances -filter "direction != inout"]
+foreach min_max {max min} check {setup hold} {
+  set paths [find_timing_paths -through $boundary -path_delay $min_max -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    set line [format "FLAT %-4s %-5s across blocks: no path" $corner $check]
+  } else {
+    set path  [lindex $paths 0]
+    set slack [sta::time_sta_ui [$path slack]]
+    set line [format "FLAT %-4s %-5s across blocks %9.1f ps  from %s to %s" $corner $check $slack \
+      [get_full_name [[$path startpoint] pin]] [get_full_name [[$path endpoint] pin]]]
   }
   puts $line
   puts $output $line
