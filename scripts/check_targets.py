@@ -212,7 +212,7 @@ def summary(name, text):
         "scan": r"^SCAN (PASS|FAIL) \w+:.*",
         "reset": r"^XCHECK (FAIL \d+ of|PASS \d+).*",
         "floorplan": r"^FAIL .*|^FLOORPLAN .*",
-        "flat": r"^FLAT \w+ +(setup|hold) .*judged",
+        "flat": r"^FLAT \w+ +%s +(worst|across blocks) .*" % ("setup" if "setup" in name else "hold"),
         "cells": r"^slvt cells .*|^not approved .*",
     }
     pattern = patterns[name.split("_")[0]]
