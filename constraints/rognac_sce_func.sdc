@@ -74,14 +74,14 @@ set_output_delay {*}$axi_outside -min 0   $axi_outputs
 set_output_delay {*}$outside -max 320 [get_ports {irq axi_clk_phase}]
 set_output_delay {*}$outside -min 0   [get_ports {irq axi_clk_phase}]
 
-# Scan chain ports, at half the period. scan_en and test_mode are held
-# constant in this mode and get no budget, so the layout flow buffers
+# Scan chain ports toggle in this mode but are read only in shift, so
+# their paths get the whole period. scan_en and test_mode are held
+# constant here and get no budget, which leaves the layout flow to buffer
 # scan_en for slew alone.
-set scan_budget [expr {$clk_period / 2.0}]
-set_input_delay  {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0            [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0            [get_ports scan_out*]
+set_input_delay  {*}$outside -max 0 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # ===================================================================
 # Asynchronous resets

@@ -17,12 +17,15 @@ TOP_BUILD   ?= $(REPO_DIR)/build/rognac_sce
 TOP_NETLIST ?= $(TOP_BUILD)/synth/rognac_sce.v
 CORE_VIEWS  ?= $(REPO_DIR)/build/sce_core/views
 
+# The core's abstract with its M5 pins opened, made by open_pins.py
+CORE_LEF    ?= $(TOP_BUILD)/views/sce_core.lef
+
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE            = $(REPO_DIR)/constraints/rognac_sce_func.sdc
 export TOP_SDC_FILE        = $(SDC_FILE)
 export SCAN_EN_FREE        = 1
 
-export ADDITIONAL_LEFS = $(CORE_VIEWS)/sce_core.lef
+export ADDITIONAL_LEFS = $(CORE_LEF)
 export ADDITIONAL_GDS  = $(CORE_VIEWS)/sce_core.gds
 export ADDITIONAL_LIBS = $(CORE_VIEWS)/sce_core_slow.lib
 
@@ -40,8 +43,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CORE_VIEWS)/sce_core_fast.lib
 # Floorplan
 # ===================================================================
 
-export DIE_AREA  := $(shell tclsh $(FLOW_DIR)/outline.tcl die  $(CORE_VIEWS)/sce_core.lef)
-export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl core $(CORE_VIEWS)/sce_core.lef)
+export DIE_AREA  := $(shell tclsh $(FLOW_DIR)/outline.tcl die  $(CORE_LEF))
+export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl core $(CORE_LEF))
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/place_cores.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl

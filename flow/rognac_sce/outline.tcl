@@ -2,16 +2,17 @@
 # outline.tcl  Die, core area and core origins of the top
 # ===================================================================
 #
-# Six sce_core blocks stand in two rows of three, all R0. Every size is
-# snapped to the ASAP7 site (0.054 um) across and the row (0.27 um) up.
+# Six sce_core blocks stand in two rows of three, all R0.
 #
 #   width  = 2 margins + 3 core widths + 2 column channels
 #   height = 2 margins + 2 core heights + 1 row channel + band
 #
-# For a 158.004 x 178.2 um core this gives 2.16 + 3 * 158.004 + 2 * 11.988
-# + 2.16 = 502.308 um across and 2.16 + 2 * 178.2 + 11.88 + 35.91 + 2.16
-# = 408.51 um up. Channels are the widest whole number of sites or rows
-# that stays within 12 um. The band along the north edge holds the top
+# Columns start on a 0.432 um grid, the least common multiple of the site
+# (0.054 um) and the M5 pitch (0.048 um), so that the cores' M5 pins land
+# on the top's tracks. Rows start on the 0.27 um row grid. Channels are
+# the widest that these grids allow within 12 um. For a 147.744 x 178.47
+# um core this gives 2.16 + 3 * 147.744 + 2 * 11.664 + 2.16 = 470.88 um
+# across and 2.16 + 2 * 178.47 + 11.88 + 35.91 + 2.16 = 409.05 um up. The band along the north edge holds the top
 # logic and all its horizontal wiring except the lower row's.
 #
 # Run as a script, it prints DIE_AREA or CORE_AREA for the make flow:
@@ -23,6 +24,7 @@
 
 namespace eval ::outline {
   variable site_width  0.054
+  variable column_grid 0.432
   variable row_height  0.27
   variable edge_margin 2.16
   variable channel_max 12.0
@@ -44,12 +46,13 @@ namespace eval ::outline {
   # rows (y of the lower and upper core row), column_channel, row_channel.
   proc compute {core_width core_height} {
     variable site_width
+    variable column_grid
     variable row_height
     variable edge_margin
     variable channel_max
     variable band_height
 
-    set column_pitch [snap_down [expr {$core_width + $channel_max}] $site_width]
+    set column_pitch [snap_down [expr {$core_width + $channel_max}] $column_grid]
     set row_pitch    [snap_down [expr {$core_height + $channel_max}] $row_height]
 
     set columns {}

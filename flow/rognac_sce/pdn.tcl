@@ -17,11 +17,12 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 # ===================================================================
 
 # M5 and M6 are blocked over the cores, so these straps exist only in
-# the band, the channels and their rows.
+# the band and the middle channel. M6 straps stand twice the stock pitch
+# apart, to leave the band's horizontal tracks to its wiring.
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.500
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.504
 
 # ===================================================================
 # Top straps

@@ -1,5 +1,5 @@
 # ===================================================================
-# place_cores.tcl  Core blocks in two rows, channel blockages
+# place_cores.tcl  Core blocks in two rows, channel blockage
 # ===================================================================
 
 source [file join [file dirname [info script]] outline.tcl]
@@ -44,23 +44,15 @@ foreach name $cores index {0 1 2 3 4 5} {
 }
 
 # ===================================================================
-# Channel blockages
+# Middle channel blockage
 # ===================================================================
 
-# Soft blockages keep the global placer's logic out of the channels and
-# still let repair and the clock tree put buffers there.
-set columns        [dict get $outline columns]
-set column_channel [dict get $outline column_channel]
-set core_area      [dict get $outline core]
-set band_bottom    [dict get $outline band_bottom]
-
-for {set i 0} {$i < 2} {incr i} {
-  set left [expr {[lindex $columns $i] + $core_width}]
-  create_blockage -soft -region [list $left $lower_y [expr {$left + $column_channel}] $band_bottom]
-}
-
-set channel_bottom [expr {$lower_y + $core_height}]
-create_blockage -soft -region [list [lindex $core_area 0] $channel_bottom [lindex $core_area 2] $upper_y]
+# A soft blockage keeps the global placer's logic out of the channel
+# between the core rows and still lets repair and the clock tree put
+# buffers there, at the lower cores' north pins.
+set lower_top  [expr {$lower_y + $core_height}]
+set core_area  [dict get $outline core]
+create_blockage -soft -region [list [lindex $core_area 0] $lower_top [lindex $core_area 2] $upper_y]
 
 puts [format "place_cores: channels %.3f um across, %.3f um up; band from %.3f um" \
-  $column_channel [dict get $outline row_channel] $band_bottom]
+  [dict get $outline column_channel] [dict get $outline row_channel] [dict get $outline band_bottom]]

@@ -10,6 +10,7 @@ TOP_RESULT := $(TOP_ORFS)/results/asap7/rognac_sce/base
 TOP_STAGES := $(TOP_BUILD)/stages
 
 TOP_NETLIST    := $(TOP_SYNTH)/rognac_sce.v
+TOP_CORE_LEF   := $(TOP_BUILD)/views/sce_core.lef
 TOP_FUNC_SDC   := constraints/rognac_sce_func.sdc
 TOP_SDC_FILES  := $(TOP_FUNC_SDC) constraints/rognac_sce_shift.sdc constraints/rognac_sce_common.sdc
 TOP_CORE_VIEWS ?= $(CORE_VIEWS)
@@ -25,7 +26,7 @@ TOP_SETTINGS := $(wildcard flow/rognac_sce/*.tcl) flow/rognac_sce/config.mk $(TO
                 $(CELLS_DIR)/dont_use.txt flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 
 TOP_PNR = $(PNR_MAKE) DESIGN_CONFIG=$(FLOW_ROOT)/flow/rognac_sce/config.mk WORK_HOME=$(TOP_ORFS) \
-  TOP_NETLIST=$(TOP_NETLIST) CORE_VIEWS=$(TOP_CORE_VIEWS) TOP_BUILD=$(TOP_BUILD) \
+  TOP_NETLIST=$(TOP_NETLIST) CORE_VIEWS=$(TOP_CORE_VIEWS) CORE_LEF=$(TOP_CORE_LEF) TOP_BUILD=$(TOP_BUILD) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt)"
 
 .PHONY: synth-top top top-place top-cts top-grt top-route top-pictures
@@ -54,7 +55,9 @@ $(TOP_STAMPS)/synth: $(CELLS_STAMP) $(TOP_CORE_STAMP) FORCE
 # ===================================================================
 
 $(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE
-	$(call staged,$@,$(TOP_NETLIST) $(TOP_SETTINGS) $(TOP_CORE_VIEWS)/sce_core.lef,\
+	$(call staged,$@,$(TOP_NETLIST) $(TOP_SETTINGS) $(TOP_CORE_VIEWS)/sce_core.lef flow/rognac_sce/open_pins.py,\
+	  mkdir -p $(dir $(TOP_CORE_LEF)) && \
+	  $(PYTHON) flow/rognac_sce/open_pins.py $(TOP_CORE_VIEWS)/sce_core.lef --out $(TOP_CORE_LEF) && \
 	  $(TOP_PNR) do-yosys do-1_synth do-floorplan)
 
 $(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan FORCE
@@ -97,7 +100,7 @@ top-pictures:
 	  STAGE_ODB=$(TOP_RESULT)/$$stage.odb STAGE_DEF=$(TOP_STAGES)/$$stage.def \
 	    $(call pnr_run,flow/rognac_sce/write_def.tcl,$(TOP_STAGES)/$$stage.def.log) && \
 	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_PICTURE_LEFS)" \
-	    CORE_LEF=$(TOP_CORE_VIEWS)/sce_core.lef STAGE_DEF=$(TOP_STAGES)/$$stage.def \
+	    CORE_LEF=$(TOP_CORE_LEF) STAGE_DEF=$(TOP_STAGES)/$$stage.def \
 	    STAGE_PNG=$(TOP_STAGES)/$$stage.png \
 	    $(PICTURE_TOOL) flow/rognac_sce/picture.tcl > $(TOP_STAGES)/$$stage.png.log 2>&1 || exit 1; \
 	done

@@ -1,15 +1,18 @@
 # ===================================================================
-# taps.tcl  Row cutting and well taps for band and channels
+# taps.tcl  Row cutting and well taps for band and channel
 # ===================================================================
 
+# The vertical channels keep no rows at all: repair buffers placed there
+# pulled the lower cores' buses into them and overflowed their vertical
+# tracks. A horizontal halo of half the channel width removes them.
+set channel_halo 6.0
+set row_halo     0.54
+cut_rows -halo_width_x $channel_halo -halo_width_y $row_halo -row_min_width 2.0
+
 # The stock tap step leaves rows under 14 um beside a macro without taps,
-# which covers every row of the vertical channels. Taps are placed here
+# which covers every row of the middle channel. Taps are placed here
 # instead. Each row piece is split into equal parts of at most 50 um with
 # a tap at the centre of each, so no cell is further than 25 um from one.
-
-set halo 0.54
-cut_rows -halo_width_x $halo -halo_width_y $halo
-
 set block      [ord::get_db_block]
 set dbu        [$block getDefUnits]
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]

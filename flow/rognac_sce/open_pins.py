@@ -1,0 +1,88 @@
+#!/usr/bin/env python3
+# ===================================================================
+# open_pins.py  Core abstract with M5 obstructions cut at pins
+# ===================================================================
+"""Copy the core's LEF with a channel cut into its M5 obstruction above
+every M5 signal pin, from the pin to just past the block edge.
+
+The core's abstract covers M5 with one obstruction that reaches 23 nm
+beyond its outline and encloses every pin, so the router finds no access
+point on any of them. The cut is the pin's own width plus one M5 spacing
+on each side, which keeps the top's wires on the pin's own track."""
+
+import argparse
+import re
+import sys
+
+M5_SPACING = 0.024
+
+
+def parse_pins(text):
+    pins = []
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", text, re.M | re.S):
+        if re.search(r"USE (POWER|GROUND)", body):
+            continue
+        layer = None
+        for line in body.splitlines():
+            match = re.match(r"\s*LAYER (\S+) ;", line)
+            if match:
+                layer = match.group(1)
+            match = re.match(r"\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", line)
+            if match and layer == "M5":
+                pins.append(tuple(float(value) for value in match.groups()))
+    return pins
+
+
+def cut_obstruction(box, holes):
+    """Split box (x0 y0 x1 y1) into rectangles that avoid every hole."""
+    x0, y0, x1, y1 = box
+    edges = sorted({y0, y1} | {y for hole in holes for y in (hole[1], hole[3]) if y0 < y < y1})
+    pieces = []
+    for bottom, top in zip(edges, edges[1:]):
+        spans = sorted((hole[0], hole[2]) for hole in holes if hole[1] < top and hole[3] > bottom)
+        left = x0
+        for start, end in spans:
+            if start > left:
+                pieces.append((left, bottom, start, top))
+            left = max(left, end)
+        if left < x1:
+            pieces.append((left, bottom, x1, top))
+    return pieces
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("lef")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    text = open(args.lef).read()
+    size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text)
+    obs_at = text.find("  OBS")
+    obstruction = obs_at >= 0 and re.search(r"(    LAYER M5 ;\n)((?:\s+RECT[^\n]*\n)+)", text[obs_at:])
+    if not size or not obstruction:
+        sys.exit("open_pins: no SIZE or no M5 obstruction in " + args.lef)
+    height = float(size.group(2))
+
+    holes = []
+    for x0, y0, x1, y1 in parse_pins(text):
+        if y1 >= height - 1e-6:
+            holes.append((x0 - M5_SPACING, y0, x1 + M5_SPACING, height + 1.0))
+        elif y0 <= 1e-6:
+            holes.append((x0 - M5_SPACING, -1.0, x1 + M5_SPACING, y1))
+    if not holes:
+        sys.exit("open_pins: no M5 pin on the north or south edge of " + args.lef)
+
+    boxes = [tuple(float(value) for value in line.split()[1:5])
+             for line in obstruction.group(2).strip().splitlines()]
+    pieces = [piece for box in boxes for piece in cut_obstruction(box, holes)]
+    rects = "".join("     RECT  %.3f %.3f %.3f %.3f ;\n" % piece for piece in pieces)
+
+    start = obs_at + obstruction.start(2)
+    end = obs_at + obstruction.end(2)
+    open(args.out, "w").write(text[:start] + rects + text[end:])
+    print("open_pins: %d pins opened, M5 obstruction in %d rectangles" % (len(holes), len(pieces)))
+
+
+if __name__ == "__main__":
+    main()
