@@ -47,8 +47,14 @@ include flow/sce_core/sce_core.mk
 test:
 	bash scripts/run_bench.sh
 
-signoff:
-	@echo "signoff: not yet configured for this project"; exit 1
+# Each level adds its name to SIGNOFF_LEVELS; the core goes first, since
+# the top reads its views
+SIGNOFF_LEVELS ?=
+
+signoff: all
+	set -e; for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level; \
+	done
 
 clean:
 	rm -rf $(CELLS_DIR) $(CORE_BUILD)

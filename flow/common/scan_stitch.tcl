@@ -6,6 +6,10 @@ set block       [ord::get_db_block]
 set chain_count $::env(SCAN_CHAINS)
 set order_file  $::env(SCAN_CHAIN_FILE)
 
+# Chain numbers are port indexes: the top's own chains start at 48
+set first_chain 0
+if {[info exists ::env(SCAN_FIRST_CHAIN)]} { set first_chain $::env(SCAN_FIRST_CHAIN) }
+
 # A chain must not end on the first stage of a synchronizer, because the
 # crossing check then sees scan_out as a second reader of that stage.
 set no_end_patterns {*stage1*}
@@ -166,8 +170,9 @@ set order_channel [open $order_file w]
 puts $order_channel "# chain\tposition\tinstance"
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set source [input_source [port_net "scan_in\[$chain\]"]]
-  set sink   [output_sink  [port_net "scan_out\[$chain\]"]]
+  set port   [expr {$first_chain + $chain}]
+  set source [input_source [port_net "scan_in\[$port\]"]]
+  set sink   [output_sink  [port_net "scan_out\[$port\]"]]
 
   set position 0
   foreach cell [lindex $chains $chain] {
@@ -179,7 +184,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set source [odb::dbNet_create $block "${name}_scan_q"]
       $output connect $source
     }
-    puts $order_channel "$chain\t$position\t$name"
+    puts $order_channel "$port\t$position\t$name"
     incr position
   }
 

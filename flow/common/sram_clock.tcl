@@ -9,10 +9,12 @@
 # tree that grew from its old net, so it sees the flops' arrival.
 
 proc sram_clock_pins {} {
+  set pattern fakeram*
+  if {[info exists ::env(SRAM_CLOCK_MASTERS)]} { set pattern $::env(SRAM_CLOCK_MASTERS) }
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} continue
+    if {![$master isBlock] || ![string match $pattern [$master getName]]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
         lappend pins $iterm

@@ -72,7 +72,10 @@ export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_ROOT)/flow/common/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/common/post_cts.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Leaves of BUFx4 over wide clusters reached 78 ps of clock slew at TT,
+# against the 60 ps limit, so leaves are BUFx8 or larger over 20 um
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER   = 20
 
 # ===================================================================
 # Repair

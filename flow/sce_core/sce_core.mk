@@ -3,6 +3,7 @@
 # ===================================================================
 
 CORE_BUILD  := $(BUILD)/sce_core
+SIGNOFF_LEVELS += sce_core
 CORE_SYNTH  := $(CORE_BUILD)/synth
 CORE_STAMPS := $(CORE_BUILD)/stamps
 CORE_ORFS   := $(CORE_BUILD)/orfs
