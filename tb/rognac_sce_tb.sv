@@ -1,0 +1,1287 @@
+// ===================================================================
+// rognac_sce_tb.sv  Self-checking system testbench of rognac_sce
+// ===================================================================
+
+module rognac_sce_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sce_model_pkg::*;
+
+  // =================================================================
+  // Clock, resets and ports
+  // =================================================================
+  localparam int  ERROR_LIMIT     = 12;
+  localparam int      MACS_PER_RESULT = 1152;
+  localparam realtime DRIVE_DELAY     = 0.05;
+
+  real          period_ns = 0.709;
+  logic         clk       = 0;
+  logic         rst_n     = 0;
+  logic         axi_rst_n = 0;
+
+  logic         noc_in_valid;
+  logic         noc_in_head;
+  logic         noc_in_tail;
+  logic [255:0] noc_in_flit;
+  logic         noc_in_credit;
+  logic         noc_out_valid;
+  logic         noc_out_head;
+  logic         noc_out_tail;
+  logic [127:0] noc_out_flit;
+  logic         noc_out_credit;
+
+  logic         s_axi_awvalid;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr;
+  logic         s_axi_wvalid;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata;
+  logic [3:0]   s_axi_wstrb;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+
+  logic         irq;
+  logic         axi_clk_phase;
+  logic [51:0]  scan_out;
+
+  initial begin
+    int  total_ps;
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    total_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ns  = (total_ps / 2) / 1000.0;
+    low_ns   = (total_ps - total_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns)  clk = 1;
+      #(high_ns) clk = 0;
+    end
+  end
+
+  rognac_sce dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .noc_in_valid   (noc_in_valid),
+    .noc_in_head    (noc_in_head),
+    .noc_in_tail    (noc_in_tail),
+    .noc_in_flit    (noc_in_flit),
+    .noc_in_credit  (noc_in_credit),
+    .noc_out_valid  (noc_out_valid),
+    .noc_out_head   (noc_out_head),
+    .noc_out_tail   (noc_out_tail),
+    .noc_out_flit   (noc_out_flit),
+    .noc_out_credit (noc_out_credit),
+    .axi_rst_n      (axi_rst_n),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .irq            (irq),
+    .axi_clk_phase  (axi_clk_phase),
+    .scan_in        (52'd0),
+    .scan_out       (scan_out),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0)
+  );
+
+  sce_noc_router u_router (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .noc_in_valid   (noc_in_valid),
+    .noc_in_head    (noc_in_head),
+    .noc_in_tail    (noc_in_tail),
+    .noc_in_flit    (noc_in_flit),
+    .noc_in_credit  (noc_in_credit),
+    .noc_out_valid  (noc_out_valid),
+    .noc_out_head   (noc_out_head),
+    .noc_out_tail   (noc_out_tail),
+    .noc_out_flit   (noc_out_flit),
+    .noc_out_credit (noc_out_credit)
+  );
+
+  sce_axi_master u_axi (
+    .clk            (clk),
+    .axi_rst_n      (axi_rst_n),
+    .axi_clk_phase  (axi_clk_phase),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp)
+  );
+
+  // =================================================================
+  // Bench state
+  // =================================================================
+  sce_model model = new();
+
+  string    test_name       = "workload";
+  int       seed            = 1;
+  longint   watchdog_cycles = 200000;
+  longint   cycle           = 0;
+  int       errors          = 0;
+  bit       finishing       = 0;
+  bit       trace           = 0;
+
+  bit       phase_at  [longint];
+  longint   first_arrival [NUM_CORES];
+  longint   last_arrival  [NUM_CORES];
+  int       first_count   [NUM_CORES];
+  int       arrived       [NUM_CORES];
+  longint   job_end_cycle [NUM_CORES];
+  longint   irq_rise_cycle  = -1;
+  bit       irq_previous    = 0;
+  int       rst_low_count   = 0;
+  int       axi_low_count   = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH ERROR %s cycle %0d: %s", test_name, cycle, text);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + u_router.error_count + u_axi.error_count;
+  endfunction
+
+  task automatic finish_run();
+    if (finishing) return;
+    finishing = 1;
+    drain_scoreboard();
+    if (total_errors() == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH %s: %0d errors", test_name, total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // =================================================================
+  // Monitors: watchdog, phase, irq and the scoreboard
+  // =================================================================
+  // Outputs and resets are taken at the falling edge, where all are stable
+  logic   irq_sampled;
+  logic   phase_sampled;
+  logic   rst_sampled;
+  logic   axi_rst_sampled;
+  int     since_release = 1000;
+  bit     settled       = 0;
+
+  always @(negedge clk) begin
+    irq_sampled     = irq;
+    phase_sampled   = axi_clk_phase;
+    rst_sampled     = rst_n;
+    axi_rst_sampled = axi_rst_n;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    phase_at[cycle] = phase_sampled;
+    if (phase_at.exists(cycle - 4096)) phase_at.delete(cycle - 4096);
+
+    if (rst_sampled !== 1'b1) begin
+      rst_low_count++;
+      since_release = -1;
+      if (rst_low_count >= 6) settled = 1;
+    end else begin
+      rst_low_count = 0;
+      since_release++;
+    end
+    axi_low_count = (axi_rst_sampled === 1'b1) ? 0 : axi_low_count + 1;
+
+    // axi_clk_phase around E0 and during rst_n
+    if (rst_low_count >= 6 && phase_sampled !== 1'b0)
+      fail("axi_clk_phase not low during rst_n");
+    if (settled && since_release >= 0 && since_release <= 5) begin
+      if (phase_sampled !== (since_release == 3 || since_release == 5))
+        fail($sformatf("axi_clk_phase %b at E0+%0d", phase_sampled, since_release));
+    end
+
+    // irq is gated by IRQ_ENABLE, which axi_rst_n clears
+    if (settled) begin
+      if ($isunknown(irq_sampled)) fail("irq unknown");
+      if (axi_low_count >= 4 && irq_sampled !== 1'b0) fail("irq high during axi_rst_n");
+      if (irq_sampled === 1'b1 && !irq_previous && irq_rise_cycle < 0) irq_rise_cycle = cycle;
+      irq_previous = (irq_sampled === 1'b1);
+    end
+
+    if (trace && cycle < 80)
+      $display("TRACE %0d rst %b phase %b credit %b aw %b%b w %b%b b %b%b ar %b%b r %b%b", cycle, rst_sampled,
+               phase_sampled, u_router.in_credit, s_axi_awvalid, u_axi.awready, s_axi_wvalid, u_axi.wready,
+               u_axi.bvalid, s_axi_bready, s_axi_arvalid, u_axi.arready, u_axi.rvalid, s_axi_rready);
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles, %0d packets still expected", cycle, model.pending()));
+      finish_run();
+    end
+    if (total_errors() >= ERROR_LIMIT) finish_run();
+  end
+
+  always @(negedge clk) drain_scoreboard();
+
+  function automatic void drain_scoreboard();
+    while (u_router.received_head.size() > 0) begin
+      logic [127:0] head = u_router.received_head.pop_front();
+      logic [127:0] data = u_router.received_data.pop_front();
+      longint       when = u_router.received_cycle.pop_front();
+      int           core = int'(head[2:0]);
+      string        report;
+      bit           job_end;
+      if (!model.check_packet(head, data, report, job_end)) fail(report);
+      if (core < NUM_CORES) begin
+        if (arrived[core] == 0) begin
+          first_arrival[core] = when;
+          first_count[core]   = int'(head[26:24]);
+        end
+        last_arrival[core] = when;
+        arrived[core] += int'(head[26:24]);
+        if (job_end) job_end_cycle[core] = when;
+      end
+    end
+  endfunction
+
+  function automatic void clear_arrivals();
+    foreach (arrived[core]) begin
+      arrived[core]       = 0;
+      first_arrival[core] = 0;
+      last_arrival[core]  = 0;
+      job_end_cycle[core] = -1;
+    end
+  endfunction
+
+  // =================================================================
+  // Resets
+  // =================================================================
+  // Resets change a little after the edge, as the router's flits do
+  task automatic step();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) step();
+  endtask
+
+  task automatic power_up();
+    rst_n     = 0;
+    axi_rst_n = 0;
+    wait_cycles(16);
+    model.core_reset();
+    model.axi_reset();
+    model.reset_seen = 1;
+    rst_n     = 1;
+    axi_rst_n = 1;
+    wait_cycles(12);
+  endtask
+
+  // Assert one or both resets for length cycles, starting at the next edge
+  task automatic pulse_reset(bit core, bit axi, int length);
+    step();
+    if (core) rst_n = 0;
+    if (axi)  axi_rst_n = 0;
+    @(negedge clk);
+    drain_scoreboard();
+    if (core) model.core_reset();
+    if (axi)  model.axi_reset();
+    if (core) model.reset_seen = 1;
+    repeat (length) step();
+    if (core) rst_n = 1;
+    if (axi)  axi_rst_n = 1;
+  endtask
+
+  // =================================================================
+  // Registers
+  // =================================================================
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    bit done;
+    u_axi.write(address, data, strobe, done);
+    if (done) model.write_register(address, data, strobe);
+    else fail($sformatf("write to %h dropped", address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    bit done;
+    u_axi.read(address, data, done);
+    if (!done) fail($sformatf("read of %h dropped", address));
+  endtask
+
+  task automatic reg_check(logic [11:0] address);
+    logic [31:0] got;
+    bit [31:0]   want;
+    bit          known;
+    reg_read(address, got);
+    want = model.read_register(address, known);
+    if ($isunknown(got) && known) fail($sformatf("register %h reads %h", address, got));
+    else if (known && got !== want)
+      fail($sformatf("register %h reads %h, expected %h", address, got, want));
+  endtask
+
+  task automatic check_status(logic [5:0] busy);
+    logic [31:0] got;
+    reg_read(REG_STATUS, got);
+    if (got !== {23'd0, model.reset_seen, 2'b00, busy})
+      fail($sformatf("STATUS reads %h, expected reset seen %b and busy %b",
+                     got, model.reset_seen, busy));
+  endtask
+
+  // Compare every register of the clk domain and irq at an idle point
+  task automatic check_registers();
+    wait_cycles(24);
+    reg_check(REG_ID);
+    reg_check(REG_CONFIG);
+    reg_check(REG_IRQ_STATUS);
+    reg_check(REG_IRQ_ENABLE);
+    reg_check(REG_ERROR);
+    check_status(6'd0);
+    for (int core = 0; core < NUM_CORES; core++) reg_check(REG_JOB_COUNT + 4 * core);
+    if (irq_sampled !== model.irq_expected())
+      fail($sformatf("irq %b, expected %b", irq_sampled, model.irq_expected()));
+  endtask
+
+  task automatic clear_irq_status();
+    reg_write(REG_IRQ_STATUS, 32'h3F);
+    reg_write(REG_ERROR, 32'h7);
+  endtask
+
+  task automatic program_scales(int shift_low, int shift_high);
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      reg_write(REG_SCALE + 4 * ch, {10'd0, 6'($urandom_range(shift_high, shift_low)), 16'($urandom)});
+  endtask
+
+  // =================================================================
+  // NoC traffic
+  // =================================================================
+  task automatic send_packet(logic [2:0] kind, logic [5:0] mask, logic [8:0] start,
+                             logic [255:0] data[$]);
+    u_router.push(1, data.size() == 0, head_flit(kind, mask, start));
+    foreach (data[i]) u_router.push(0, i == data.size() - 1, data[i]);
+  endtask
+
+  function automatic logic [255:0] random_flit();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // Weights and metadata for words [first, first+count) of a half
+  task automatic load_weights(logic [5:0] mask, bit whalf, int count, bit per_core = 1,
+                              int pattern = 0);
+    logic [5:0] targets[$];
+    if (per_core) begin
+      for (int core = 0; core < NUM_CORES; core++) if (mask[core]) targets.push_back(6'(1 << core));
+    end else targets.push_back(mask);
+    foreach (targets[t]) begin
+      logic [255:0] weights[$];
+      logic [255:0] meta[$];
+      for (int w = 0; w < count; w++) begin
+        logic [255:0] word = random_flit();
+        if (pattern == 1) word = {32{8'h80}};
+        if (pattern == 2) word = {{128{$urandom_range(1)}}, {64{8'h7F}}, {64{8'h80}}};
+        weights.push_back(word);
+        meta.push_back({192'd0, $urandom, $urandom});
+        for (int core = 0; core < NUM_CORES; core++)
+          if (targets[t][core]) begin
+            model.write_weight(core, HALF_WORDS * whalf + w, weights[w]);
+            model.write_meta(core, HALF_WORDS * whalf + w, meta[w]);
+          end
+      end
+      send_packet(TYPE_WEIGHT, targets[t], 9'(HALF_WORDS * whalf), weights);
+      send_packet(TYPE_META, targets[t], 9'(HALF_WORDS * whalf), meta);
+    end
+  endtask
+
+  // Upper start bits of a PERM packet are ignored, so they are randomised
+  task automatic load_perm(logic [5:0] mask, bit table_select, bit per_core = 1);
+    for (int core = 0; core < NUM_CORES; core++) begin
+      logic [255:0] parts[$];
+      logic [5:0]   target = per_core ? 6'(1 << core) : mask;
+      logic [8:0]   start  = {$urandom_range(127), table_select, 1'b0};
+      if (!mask[core]) continue;
+      parts.push_back(random_flit());
+      parts.push_back(random_flit());
+      for (int other = 0; other < NUM_CORES; other++)
+        if (target[other]) begin
+          model.write_perm(other, {table_select, 1'b0}, parts[0]);
+          model.write_perm(other, {table_select, 1'b1}, parts[1]);
+        end
+      send_packet(TYPE_PERM, target, start, parts);
+      if (!per_core) break;
+    end
+  endtask
+
+  // Input rows go to slot n mod 4, split into packets of random length
+  task automatic send_rows(logic [5:0] mask, int count, int pattern = 0);
+    int first = -1;
+    for (int core = 0; core < NUM_CORES; core++) if (mask[core]) begin
+      if (first < 0) first = core;
+      else if (model.next_row[core] != model.next_row[first])
+        fail($sformatf("bench: cores %0d and %0d at different rows", first, core));
+    end
+    repeat (count) begin
+      int           row  = model.next_row[first];
+      logic [8:0]   base = {2'(row % NUM_SLOTS), 7'd0};
+      logic [255:0] chunk[$];
+      int           chunk_start = 0;
+      for (int core = 0; core < NUM_CORES; core++) if (mask[core]) begin
+        if (row >= NUM_SLOTS && row - NUM_SLOTS >= model.row_count[core])
+          fail($sformatf("bench: row %0d for core %0d would wait forever", row, core));
+      end
+      for (int i = 0; i < ROW_FLITS; i++) begin
+        logic [255:0] data = (pattern == 1) ? {32{8'h80}} : random_flit();
+        for (int core = 0; core < NUM_CORES; core++)
+          if (mask[core]) model.write_line(core, row, i / 2, i % 2, data);
+        chunk.push_back(data);
+        if (i == ROW_FLITS - 1 || $urandom_range(63) == 0) begin
+          send_packet(TYPE_LINE, mask, base + 9'(chunk_start), chunk);
+          chunk.delete();
+          chunk_start = i + 1;
+        end
+      end
+      for (int core = 0; core < NUM_CORES; core++) if (mask[core]) model.next_row[core]++;
+    end
+  endtask
+
+  function automatic descriptor_t make_job(logic [5:0] mask, bit kernel3, bit stride2, int rows,
+                                           int groups, int cbase = 0, bit whalf = 0,
+                                           bit table_select = 0, bit int32 = 0);
+    descriptor_t desc;
+    desc.mask         = mask;
+    desc.kernel3      = kernel3;
+    desc.stride2      = stride2;
+    desc.whalf        = whalf;
+    desc.table_select = table_select;
+    desc.int32        = int32;
+    desc.rows         = 8'(rows);
+    desc.groups       = 5'(groups);
+    desc.cbase        = 4'(cbase);
+    return desc;
+  endfunction
+
+  task automatic send_job(descriptor_t desc);
+    string problem;
+    u_router.push(1, 1, job_flit(desc));
+    for (int core = 0; core < NUM_CORES; core++)
+      if (desc.mask[core]) begin
+        void'(model.start_job(core, desc, problem));
+        if (problem != "") fail({"bench: ", problem});
+      end
+    if (!descriptor_ok(desc)) model.error_flags[ERROR_DESCRIPTOR] = 1;
+  endtask
+
+  // Wait until every expected packet has arrived and the router is empty
+  task automatic wait_quiet(int limit = 60000);
+    int waited = 0;
+    while (model.pending() != 0 || u_router.send_queue.size() != 0 || u_router.head_pending) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("%0d packets still missing after %0d cycles", model.pending(), limit));
+        finish_run();
+      end
+    end
+    @(negedge clk);
+    drain_scoreboard();
+  endtask
+
+  task automatic wait_results(int core, int count, int limit = 60000);
+    int waited = 0;
+    while (model.results[core] < count) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("core %0d stuck at %0d results", core, model.results[core]));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_credit_stall(int quiet_cycles, int limit = 5000);
+    int waited = 0;
+    while (cycle - u_router.last_credit_cycle < quiet_cycles) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail("input credits never stopped");
+        return;
+      end
+    end
+  endtask
+
+  // Shared start: resets, interrupts on, scales written
+  task automatic bring_up(int shift_low = 22, int shift_high = 28);
+    logic [31:0] value;
+    power_up();
+    check_status(6'd0);
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+    program_scales(shift_low, shift_high);
+  endtask
+
+  // =================================================================
+  // Runs
+  // =================================================================
+  // -----------------------------------------------------------------
+  // Workload: six cores on one 3x3 job
+  // -----------------------------------------------------------------
+  // The rate of a core is the MACs of every result after its first
+  // out-packet, divided by the cycles from that packet to its last one.
+  // Each 3x3 result holds 1152 nonzero MACs. The figure is the mean over
+  // the six cores.
+  task automatic test_workload();
+    descriptor_t desc = make_job(6'h3F, 1, 0, 4, 1, $urandom_range(15));
+    longint      start;
+    longint      finish;
+    real         rate = 0.0;
+
+    bring_up(25, 28);
+    load_weights(6'h3F, 0, 36);
+    load_perm(6'h3F, 0);
+    start = u_router.cycle;
+    send_job(desc);
+    send_rows(6'h3F, 6);
+
+    wait_results(0, 62);
+    check_status(6'h3F);
+    wait_quiet();
+    check_registers();
+
+    finish = 0;
+    for (int core = 0; core < NUM_CORES; core++) begin
+      real core_rate = real'(arrived[core] - first_count[core]) * MACS_PER_RESULT /
+                       real'(last_arrival[core] - first_arrival[core]);
+      $display("BENCH core %0d: %0d results, first at %0d, last at %0d, %0.2f MACs per cycle",
+               core, arrived[core], first_arrival[core], last_arrival[core], core_rate);
+      rate += core_rate / NUM_CORES;
+      if (last_arrival[core] > finish) finish = last_arrival[core];
+    end
+    $display("FIGURE macs_per_cycle %0.2f", rate);
+    $display("FIGURE cycles %0d", finish - start);
+    if (rate < 30.4) fail($sformatf("%0.2f MACs per cycle, below 30.4", rate));
+  endtask
+
+  // -----------------------------------------------------------------
+  // Line buffer overwrite: many rows at the full credit rate
+  // -----------------------------------------------------------------
+  task automatic test_linebuf();
+    descriptor_t desc = make_job(6'h3F, 1, 0, 8, 1, $urandom_range(15));
+    bring_up(25, 28);
+    load_weights(6'h3F, 0, 36);
+    load_perm(6'h3F, 0);
+    send_job(desc);
+    send_rows(6'h3F, 10);
+    wait_quiet();
+
+    // A second job must find its rows in the slots after the first
+    desc = make_job(6'h3F, 0, 0, 2, 2, 3, 0, 0);
+    send_job(desc);
+    send_rows(6'h3F, 2);
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // -----------------------------------------------------------------
+  // Ordering: other cores' traffic ahead of a job's weights
+  // -----------------------------------------------------------------
+  task automatic test_ordering();
+    bring_up(22, 26);
+    load_weights(6'h3F, 0, 36);
+    load_perm(6'h3F, 0);
+    send_rows(6'h01, 3);
+
+    // Rows 4 to 7 of cores 1 to 5 wait for the first job to release slots
+    send_job(make_job(6'h3E, 1, 0, 2, 1, 2));
+    send_rows(6'h3E, 8);
+
+    // New weights for core 0 queue behind them, then its job
+    load_weights(6'h01, 0, 36);
+    send_job(make_job(6'h01, 1, 0, 1, 1, 5));
+    send_job(make_job(6'h3E, 1, 0, 2, 1, 7));
+    wait_results(0, 4);
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // -----------------------------------------------------------------
+  // Double buffering of weights and permutation tables
+  // -----------------------------------------------------------------
+  task automatic test_dbuf();
+    longint load_start;
+    longint load_end;
+    longint last_credit;
+    longint longest_gap = 0;
+
+    bring_up(25, 28);
+    load_weights(6'h3F, 0, 36);
+    load_perm(6'h3F, 0);
+    send_job(make_job(6'h07, 1, 0, 3, 1, 1, 0, 0));
+    send_job(make_job(6'h38, 1, 0, 4, 1, 4, 0, 0));
+    send_rows(6'h07, 5);
+    send_rows(6'h38, 4);
+
+    // Pass k+1 loads into the other half and table halfway through pass k
+    wait_results(0, 93);
+    load_start = u_router.cycle;
+    last_credit = u_router.last_credit_cycle;
+    load_weights(6'h07, 1, 36);
+    load_perm(6'h07, 1);
+    send_rows(6'h38, 2);
+    send_job(make_job(6'h07, 1, 0, 3, 1, 9, 1, 1));
+    send_rows(6'h07, 5);
+    while (u_router.send_queue.size() != 0) begin
+      @(posedge clk);
+      if (u_router.last_credit_cycle != last_credit) begin
+        if (u_router.last_credit_cycle - last_credit > longest_gap)
+          longest_gap = u_router.last_credit_cycle - last_credit;
+        last_credit = u_router.last_credit_cycle;
+      end
+    end
+    load_end = u_router.cycle;
+    $display("BENCH load window %0d cycles, longest gap between input credits %0d",
+             load_end - load_start, longest_gap);
+    if (longest_gap > 64) fail($sformatf("input stalled for %0d cycles during the weight load", longest_gap));
+    wait_quiet();
+
+    // Back-to-back passes on different tables and halves
+    send_job(make_job(6'h07, 0, 0, 1, 2, 0, 0, 0));
+    send_job(make_job(6'h07, 0, 0, 1, 2, 0, 1, 1));
+    send_rows(6'h07, 2);
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // -----------------------------------------------------------------
+  // 1x1 on six cores, INT8 then INT32 with throttled out-credits
+  // -----------------------------------------------------------------
+  task automatic test_pointwise();
+    longint first;
+    longint last;
+    int     total;
+    real    rate;
+
+    bring_up(20, 25);
+    load_weights(6'h3F, 0, 16);
+    load_perm(6'h3F, 0);
+    send_rows(6'h3F, 4);
+    send_job(make_job(6'h3F, 0, 0, 4, 4, 0));
+    wait_quiet();
+    first = first_arrival[0];
+    last  = 0;
+    total = 0;
+    for (int core = 0; core < NUM_CORES; core++) begin
+      if (first_arrival[core] < first) first = first_arrival[core];
+      if (last_arrival[core] > last) last = last_arrival[core];
+      total += arrived[core];
+    end
+    rate = real'(total) / real'(last - first + 1);
+    $display("FIGURE pointwise_results_per_cycle %0.3f", rate);
+    if (rate < 0.9) fail($sformatf("1x1 INT8 rate %0.3f results per cycle, below 0.9", rate));
+
+    clear_arrivals();
+    send_rows(6'h3F, 1);
+    send_job(make_job(6'h3F, 0, 0, 1, 2, 6, 0, 0, 1));
+    wait_quiet();
+    first = first_arrival[0];
+    last  = 0;
+    total = 0;
+    for (int core = 0; core < NUM_CORES; core++) begin
+      if (first_arrival[core] < first) first = first_arrival[core];
+      if (last_arrival[core] > last) last = last_arrival[core];
+      total += arrived[core];
+    end
+    rate = real'(total) / real'(last - first + 1);
+    $display("FIGURE pointwise_int32_results_per_cycle %0.3f", rate);
+    if (rate < 0.45) fail($sformatf("1x1 INT32 rate %0.3f results per cycle, below 0.45", rate));
+
+    u_router.credit_gap_percent = 60;
+    u_router.out_depth = 3;
+    send_rows(6'h3F, 2);
+    send_job(make_job(6'h3F, 0, 1, 1, 8, 8, 0, 0, 0));
+    send_job(make_job(6'h3F, 0, 0, 1, 3, 1, 0, 0, 1));
+    wait_quiet();
+    u_router.credit_gap_percent = 0;
+    u_router.out_depth = 8;
+    check_registers();
+  endtask
+
+  // -----------------------------------------------------------------
+  // Credits and resets of the links
+  // -----------------------------------------------------------------
+  task automatic test_credits();
+    int           held;
+    logic [255:0] data[$];
+    logic [31:0]  value;
+
+    u_router.out_depth = 1000;
+    bring_up(20, 25);
+    load_weights(6'h3F, 0, 16);
+    load_perm(6'h3F, 0);
+    send_rows(6'h3F, 1);
+    send_job(make_job(6'h3F, 0, 0, 1, 4, 0));
+    wait_quiet();
+    check_registers();
+
+    // Rows 0 to 3 fill core 0, so row 4 backs up into the input queue
+    pulse_reset(1, 0, 8);
+    send_rows(6'h01, 4);
+    for (int i = 0; i < 12; i++) data.push_back(random_flit());
+    send_packet(TYPE_LINE, 6'h01, 9'd0, data);
+    wait_credit_stall(48);
+    held = u_router.credits;
+    $display("BENCH input blocked with %0d credits held, %0d flits waiting in the router",
+             held, u_router.send_queue.size());
+    if (u_router.send_queue.size() == 0)
+      fail("row 4 was accepted into the slot of row 0, which no job has read");
+
+    pulse_reset(0, 1, 8);
+    wait_cycles(40);
+    if (u_router.credits != held)
+      fail($sformatf("credits moved from %0d to %0d across axi_rst_n", held, u_router.credits));
+    reg_check(REG_IRQ_ENABLE);
+
+    // A flit without a credit into the full queue is dropped
+    if (u_router.send_queue.size() > 0) begin
+      logic [255:0] copy = u_router.send_queue[0].flit;
+      u_router.send_queue.push_front({1'b0, 1'b0, copy});
+      u_router.force_send = 1;
+      wait_cycles(8);
+      model.error_flags[ERROR_OVERFLOW] = 1;
+      reg_check(REG_ERROR);
+      reg_check(REG_IRQ_STATUS);
+    end
+
+    // rst_n clears the queues and the line buffer fill state
+    pulse_reset(1, 0, 8);
+    wait_cycles(12);
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+    check_registers();
+    load_weights(6'h3F, 1, 16);
+    send_rows(6'h3F, 2);
+    send_job(make_job(6'h3F, 0, 0, 2, 4, 8, 1, 0));
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // -----------------------------------------------------------------
+  // Resets alone and together
+  // -----------------------------------------------------------------
+  task automatic small_job(logic [5:0] mask = 6'h3F, int groups = 1);
+    send_rows(mask, 1);
+    send_job(make_job(mask, 0, 0, 1, groups, 0));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    bit          done;
+
+    bring_up(20, 25);
+    load_weights(6'h3F, 0, 36);
+    load_perm(6'h3F, 0);
+
+    // rst_n alone in mid-job, first accesses in the first cycles after
+    send_job(make_job(6'h3F, 1, 0, 2, 1, 0));
+    send_rows(6'h3F, 4);
+    wait_results(0, 20);
+    fork
+      pulse_reset(1, 0, 8);
+      begin
+        wait_cycles(3);
+        small_job();
+        reg_check(REG_IRQ_ENABLE);
+      end
+    join
+    wait_quiet();
+    check_registers();
+
+    // axi_rst_n alone in mid-job, with irq high before it
+    send_job(make_job(6'h3F, 1, 0, 1, 1, 0));
+    send_rows(6'h3F, 3);
+    wait_results(0, 20);
+    if (irq_sampled !== 1'b1) fail("irq low with job done bits set and enabled");
+    fork
+      pulse_reset(0, 1, 8);
+      begin
+        wait_cycles(3);
+        reg_check(REG_STATUS);
+        reg_check(REG_IRQ_ENABLE);
+      end
+    join
+    wait_quiet();
+    check_registers();
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+
+    // Both together
+    send_job(make_job(6'h3F, 1, 0, 1, 1, 0));
+    send_rows(6'h3F, 3);
+    wait_results(0, 10);
+    fork
+      pulse_reset(1, 1, 8);
+      begin
+        wait_cycles(3);
+        small_job();
+        reg_check(REG_JOB_COUNT);
+      end
+    join
+    wait_quiet();
+    check_registers();
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+
+    // Each reset in the cycles around a job's last out-flit
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 4; offset++) begin
+        longint seen = u_router.packets_received;
+        small_job(6'h01);
+        while (!(u_router.head_pending && u_router.pending_head[29])) @(posedge clk);
+        wait_cycles(offset);
+        pulse_reset(kind == 0, kind == 1, 8);
+        wait_cycles(12);
+        wait_quiet();
+        if (kind == 1) reg_write(REG_IRQ_ENABLE, 32'h7F);
+        check_registers();
+        if (kind == 1) clear_irq_status();
+      end
+
+    // Random points and lengths
+    for (int trial = 0; trial < 3; trial++) begin
+      int kind = $urandom_range(2);
+      send_job(make_job(6'h3F, 1, 0, 1, 1, 0));
+      send_rows(6'h3F, 3);
+      wait_cycles($urandom_range(900, 50));
+      pulse_reset(kind != 1, kind != 0, $urandom_range(20, 8));
+      wait_cycles(12);
+      wait_quiet();
+      reg_write(REG_IRQ_ENABLE, 32'h7F);
+      check_registers();
+      clear_irq_status();
+      if (kind != 1) begin
+        small_job();
+        wait_quiet();
+      end else begin
+        pulse_reset(1, 0, 8);
+        wait_cycles(12);
+      end
+    end
+
+    // axi_rst_n between AWVALID and AWREADY drops the write
+    reg_write(REG_SCALE + 4 * 5, 32'h0012_3456);
+    u_axi.hold_wvalid = 1;
+    fork
+      begin
+        bit landed;
+        u_axi.write(REG_SCALE + 4 * 5, 32'h0021_6543, 4'hF, landed);
+        if (landed) fail("write completed although axi_rst_n cut it");
+      end
+      begin
+        wait_cycles(8);
+        pulse_reset(0, 1, 8);
+      end
+    join
+    u_axi.hold_wvalid = 0;
+    reg_check(REG_SCALE + 4 * 5);
+    reg_check(REG_IRQ_ENABLE);
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+
+    // Resets in each cycle of a transfer between the clocks
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset < 4; offset++) begin
+        u_router.push(1, 1, head_flit(3'd6, 6'h01, 9'd0));
+        wait_cycles(12);
+        model.error_flags[ERROR_PACKET] = 1;
+        reg_check(REG_ERROR);
+        fork
+          begin
+            bit landed;
+            u_axi.write(REG_ERROR, 32'h2, 4'hF, landed);
+          end
+          begin
+            while (u_axi.write_accept_cycle < cycle - 2) @(posedge clk);
+            wait_cycles(offset);
+            pulse_reset(kind == 0, kind == 1, 8);
+          end
+        join
+        wait_cycles(12);
+        reg_read(REG_ERROR, value);
+        if (kind == 0 && value !== 32'h0) fail($sformatf("ERROR %h after rst_n", value));
+        if (kind == 1 && value !== 32'h0 && value !== 32'h2)
+          fail($sformatf("ERROR %h after axi_rst_n cut a clearing write", value));
+        model.error_flags = value[2:0];
+        reg_write(REG_IRQ_ENABLE, 32'h7F);
+        clear_irq_status();
+
+        // A read of the clk domain cut the same way
+        small_job(6'h01);
+        wait_quiet();
+        fork
+          begin
+            bit got;
+            u_axi.read(REG_JOB_COUNT, value, got);
+            if (got && value !== 32'd0 && value !== 32'(model.job_count[0]) && value !== 32'(model.job_count[0] + 1))
+              fail($sformatf("JOB_COUNT0 read %h across a reset", value));
+          end
+          begin
+            while (u_axi.read_accept_cycle < cycle - 2) @(posedge clk);
+            wait_cycles(offset);
+            pulse_reset(kind == 0, kind == 1, 8);
+          end
+        join
+        wait_cycles(12);
+        reg_write(REG_IRQ_ENABLE, 32'h7F);
+        check_registers();
+        clear_irq_status();
+      end
+
+    small_job();
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // -----------------------------------------------------------------
+  // Jobs finishing on both parities of clk_axi
+  // -----------------------------------------------------------------
+  task automatic test_parity();
+    bit parity_seen[2] = '{0, 0};
+    bit [5:0] order;
+
+    bring_up(20, 25);
+    load_weights(6'h3F, 0, 4);
+    load_perm(6'h3F, 0);
+    for (int round = 0; round < 4; round++) begin
+      send_rows(6'h3F, 1);
+      for (int k = 0; k < NUM_CORES; k++) begin
+        int core = (k + round) % NUM_CORES;
+        if (round % 2) repeat (core % 3) u_router.push(1, 1, head_flit(TYPE_LINE, 6'h00, 9'd0));
+        send_job(make_job(6'(1 << core), 0, 0, 1, 1, core));
+      end
+      if (round % 2) model.error_flags[ERROR_PACKET] = 1;
+      wait_quiet();
+      for (int core = 0; core < NUM_CORES; core++) begin
+        bit phase = phase_at.exists(job_end_cycle[core]) ? phase_at[job_end_cycle[core]] : 0;
+        parity_seen[phase] = 1;
+      end
+      check_registers();
+      clear_irq_status();
+      reg_check(REG_IRQ_STATUS);
+    end
+    $display("BENCH done parities seen: even %b odd %b", parity_seen[0], parity_seen[1]);
+    if (!parity_seen[0] || !parity_seen[1]) fail("jobs did not finish on both clk_axi parities");
+  endtask
+
+  // -----------------------------------------------------------------
+  // Requantization extremes and INT32
+  // -----------------------------------------------------------------
+  task automatic test_requant();
+    int shifts[5] = '{0, 1, 47, 48, 63};
+    int scales[4] = '{65535, 1, 0, 32768};
+
+    bring_up(20, 25);
+    for (int ch = 0; ch < NUM_CHANNELS; ch++)
+      reg_write(REG_SCALE + 4 * ch, {10'd0, 6'(shifts[ch % 5]), 16'(scales[(ch / 5) % 4])});
+
+    // Extreme operands, 1x1 over all 64 channels
+    load_weights(6'h3F, 0, 64, 1, 2);
+    load_perm(6'h3F, 0);
+    send_rows(6'h3F, 1, 1);
+    send_job(make_job(6'h3F, 0, 0, 1, 16, 0));
+    wait_quiet();
+
+    // All operands -128 on a 3x3 job, INT8 and INT32
+    load_weights(6'h3F, 1, 108, 0, 1);
+    send_rows(6'h3F, 3, 1);
+    send_job(make_job(6'h3F, 1, 0, 1, 3, 13, 1, 0));
+    wait_quiet();
+    send_rows(6'h3F, 3, 1);
+    send_job(make_job(6'h3F, 1, 0, 1, 3, 0, 1, 0, 1));
+    wait_quiet();
+
+    // Random operands, rounding at the shifts above
+    load_weights(6'h3F, 0, 64);
+    send_rows(6'h3F, 1);
+    send_job(make_job(6'h3F, 0, 0, 1, 16, 0));
+    wait_quiet();
+    check_registers();
+  endtask
+
+  // -----------------------------------------------------------------
+  // 3x3 stride 2, then a 3-row job and irq after its last out-flit
+  // -----------------------------------------------------------------
+  task automatic test_stride2();
+    real per_result;
+
+    bring_up(25, 28);
+    load_weights(6'h3F, 0, 72);
+    load_perm(6'h3F, 0);
+    send_job(make_job(6'h3F, 1, 1, 3, 2, 6));
+    send_rows(6'h3F, 7);
+    wait_quiet();
+    per_result = real'(last_arrival[0] - first_arrival[0]) / real'(arrived[0] - first_count[0]);
+    $display("FIGURE stride2_cycles_per_pixel %0.2f", per_result);
+    check_registers();
+    clear_irq_status();
+
+    reg_write(REG_IRQ_ENABLE, 32'h01);
+    wait_cycles(8);
+    clear_arrivals();
+    irq_rise_cycle = -1;
+    send_job(make_job(6'h01, 1, 0, 3, 1, 2));
+    send_rows(6'h01, 5);
+    wait_quiet();
+    wait_cycles(40);
+    if (arrived[0] != 3 * 62) fail($sformatf("3-row job gave %0d results, expected 186", arrived[0]));
+    $display("BENCH last out-flit at %0d, irq rose at %0d", job_end_cycle[0], irq_rise_cycle);
+    if (irq_rise_cycle < 0) fail("irq never rose after the job");
+    else if (irq_rise_cycle < job_end_cycle[0]) fail("irq rose before the last out-flit");
+    else if (irq_rise_cycle > job_end_cycle[0] + 32) fail("irq rose more than 32 cycles after the last out-flit");
+    check_registers();
+  endtask
+
+  // -----------------------------------------------------------------
+  // Register map, access rules and error paths
+  // -----------------------------------------------------------------
+  task automatic test_registers();
+    logic [11:0]  unmapped[] = '{12'h008, 12'h00C, 12'h01C, 12'h024, 12'h03C, 12'h058,
+                                 12'h0FC, 12'h200, 12'h7F0, 12'hFFC};
+    logic [31:0]  value;
+    logic [255:0] data[$];
+    longint       accepted_write;
+    longint       accepted_read;
+    int           same_cycle = 0;
+
+    bring_up(20, 25);
+    model.reset_seen = 1;
+    check_registers();
+    reg_write(REG_STATUS, 32'h100);
+    check_status(6'd0);
+
+    // Fields, reserved bits, strobes and the low address bits
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_check(REG_IRQ_ENABLE);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0000, 4'h0);
+    reg_check(REG_IRQ_ENABLE);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0015, 4'h1);
+    reg_check(REG_IRQ_ENABLE + 2);
+    for (int ch = 0; ch < NUM_CHANNELS; ch += 9) begin
+      reg_write(REG_SCALE + 4 * ch, 32'hFFFF_FFFF);
+      reg_check(REG_SCALE + 4 * ch);
+      reg_write(REG_SCALE + 4 * ch, $urandom, 4'(1 << (ch % 3)));
+      reg_check(REG_SCALE + 4 * ch + 1);
+      reg_write(REG_SCALE + 4 * ch, $urandom, 4'b1000);
+      reg_check(REG_SCALE + 4 * ch);
+    end
+    reg_check(REG_ID + 3);
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i]);
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_CONFIG, 32'h0);
+    reg_write(REG_JOB_COUNT + 8, 32'hFFFF);
+    reg_write(REG_STATUS, 32'h3F);
+    check_registers();
+
+    // A read and a write together
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [31:0] old_value = {25'd0, model.irq_enable};
+      logic [31:0] new_value = 32'($urandom_range(127));
+      fork
+        begin
+          bit done;
+          u_axi.write(REG_IRQ_ENABLE, new_value, 4'hF, done);
+          if (done) model.write_register(REG_IRQ_ENABLE, new_value, 4'hF);
+        end
+        begin
+          bit done;
+          u_axi.read(REG_IRQ_ENABLE, value, done);
+        end
+      join
+      accepted_write = u_axi.write_accept_cycle;
+      accepted_read  = u_axi.read_accept_cycle;
+      if (accepted_read <= accepted_write && value !== old_value)
+        fail($sformatf("read with a write in the same cycle gave %h, expected %h", value, old_value));
+      if (accepted_read > accepted_write && value !== new_value)
+        fail($sformatf("read after a write gave %h, expected %h", value, new_value));
+      if (accepted_read == accepted_write) same_cycle++;
+    end
+    $display("BENCH %0d of 4 read and write pairs accepted in the same cycle", same_cycle);
+    if (same_cycle == 0) fail("no read and write were accepted in the same cycle");
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+
+    // Rejected descriptors
+    load_weights(6'h3F, 0, 36);
+    load_perm(6'h3F, 0);
+    begin
+      descriptor_t bad[6];
+      bad[0] = make_job(6'h01, 1, 0, 0, 1, 0);
+      bad[1] = make_job(6'h02, 1, 0, 1, 0, 0);
+      bad[2] = make_job(6'h04, 0, 0, 1, 17, 0);
+      bad[3] = make_job(6'h08, 0, 0, 1, 4, 13);
+      bad[4] = make_job(6'h10, 1, 0, 1, 4, 0);
+      bad[5] = make_job(6'h20, 0, 0, 1, 31, 0);
+      foreach (bad[i]) begin
+        send_job(bad[i]);
+        wait_cycles(24);
+        reg_check(REG_ERROR);
+        reg_check(REG_IRQ_STATUS);
+        if (irq_sampled !== 1'b1) fail("irq low with ERROR set and enabled");
+        reg_write(REG_ERROR, 32'h1);
+        reg_check(REG_ERROR);
+      end
+    end
+    send_job(make_job(6'h3F, 1, 0, 1, 1, 4));
+    send_rows(6'h3F, 3);
+    wait_quiet();
+    check_registers();
+    clear_irq_status();
+
+    // Packet errors: unknown types, empty mask, stray data flits, JOB without tail
+    for (int kind = 5; kind < 8; kind++) begin
+      data.delete();
+      data.push_back(random_flit());
+      data.push_back(random_flit());
+      send_packet(3'(kind), 6'h3F, 9'd0, data);
+    end
+    data.delete();
+    data.push_back(random_flit());
+    send_packet(TYPE_LINE, 6'h00, 9'd0, data);
+    u_router.push(0, 1, random_flit());
+    u_router.push(1, 0, job_flit(make_job(6'h00, 0, 0, 1, 1, 0)));
+    u_router.push(0, 1, random_flit());
+    model.error_flags[ERROR_PACKET] = 1;
+    wait_cycles(40);
+    reg_check(REG_ERROR);
+    reg_check(REG_IRQ_STATUS);
+    send_rows(6'h3F, 1);
+    send_job(make_job(6'h3F, 0, 0, 1, 2, 2));
+    wait_quiet();
+    check_registers();
+    clear_irq_status();
+    check_registers();
+
+    // W1C of a job done bit swept across the done cycle
+    for (int offset = 0; offset < 10; offset++) begin
+      bit done;
+      irq_rise_cycle = -1;
+      small_job(6'h01);
+      while (!(u_router.head_pending && u_router.pending_head[29])) @(posedge clk);
+      wait_cycles(offset);
+      u_axi.write(REG_IRQ_STATUS, 32'h1, 4'hF, done);
+      wait_quiet();
+      wait_cycles(8);
+      if (irq_rise_cycle < 0) begin
+        reg_read(REG_IRQ_STATUS, value);
+        if (value[0] !== 1'b1)
+          fail($sformatf("job done lost under a W1C write %0d cycles after the last head flit", offset));
+      end
+      model.irq_status[0] = 1;
+      reg_check(REG_JOB_COUNT);
+      clear_irq_status();
+    end
+
+    // W1C of ERROR swept across a packet error
+    for (int offset = 0; offset < 10; offset++) begin
+      bit done;
+      irq_rise_cycle = -1;
+      u_router.push(1, 1, head_flit(3'd5, 6'h01, 9'd0));
+      wait_cycles(offset);
+      u_axi.write(REG_ERROR, 32'h2, 4'hF, done);
+      wait_cycles(24);
+      if (irq_rise_cycle < 0) begin
+        reg_read(REG_ERROR, value);
+        if (value[1] !== 1'b1)
+          fail($sformatf("packet error lost under a W1C write at offset %0d", offset));
+      end
+      model.error_flags[ERROR_PACKET] = 1;
+      clear_irq_status();
+    end
+    check_registers();
+  endtask
+
+  // -----------------------------------------------------------------
+  // One flit per cycle into one core
+  // -----------------------------------------------------------------
+  task automatic test_stream();
+    longint start_cycle;
+    longint start_sent;
+    real    rate;
+
+    bring_up(22, 26);
+    load_weights(6'h3F, 0, 4);
+    load_perm(6'h3F, 0);
+    wait_quiet();
+    start_sent  = u_router.flits_sent;
+    start_cycle = u_router.cycle;
+    send_rows(6'h01, 4);
+    while (u_router.send_queue.size() != 0) @(posedge clk);
+    rate = real'(u_router.flits_sent - start_sent) / real'(u_router.last_send_cycle - start_cycle);
+    $display("FIGURE stream_flits_per_cycle %0.3f", rate);
+    if (rate < 0.95) fail($sformatf("stream into core 0 ran at %0.3f flits per cycle", rate));
+    send_job(make_job(6'h01, 0, 0, 4, 1, 0));
+    wait_quiet();
+
+    // All cores at once
+    start_sent  = u_router.flits_sent;
+    start_cycle = u_router.cycle;
+    send_rows(6'h3E, 4);
+    while (u_router.send_queue.size() != 0) @(posedge clk);
+    rate = real'(u_router.flits_sent - start_sent) / real'(u_router.last_send_cycle - start_cycle);
+    $display("FIGURE stream_broadcast_flits_per_cycle %0.3f", rate);
+    if (rate < 0.95) fail($sformatf("broadcast stream ran at %0.3f flits per cycle", rate));
+    send_job(make_job(6'h3E, 0, 0, 4, 1, 1));
+    wait_quiet();
+    check_registers();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    clear_arrivals();
+    $display("BENCH %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":  test_workload();
+      "linebuf":   test_linebuf();
+      "ordering":  test_ordering();
+      "dbuf":      test_dbuf();
+      "pointwise": test_pointwise();
+      "credits":   test_credits();
+      "resets":    test_resets();
+      "parity":    test_parity();
+      "requant":   test_requant();
+      "stride2":   test_stride2();
+      "registers": test_registers();
+      "stream":    test_stream();
+      default:     fail({"unknown test ", test_name});
+    endcase
+
+    finish_run();
+  end
+
+endmodule

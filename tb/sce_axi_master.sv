@@ -1,0 +1,253 @@
+// ===================================================================
+// sce_axi_master.sv  AXI4-Lite master on clk and the phase port
+// ===================================================================
+
+module sce_axi_master (
+  input  logic        clk,
+  input  logic        axi_rst_n,
+  input  logic        axi_clk_phase,
+
+  output logic        s_axi_awvalid,
+  input  logic        s_axi_awready,
+  output logic [11:0] s_axi_awaddr,
+  output logic        s_axi_wvalid,
+  input  logic        s_axi_wready,
+  output logic [31:0] s_axi_wdata,
+  output logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_bvalid,
+  output logic        s_axi_bready,
+  input  logic [1:0]  s_axi_bresp,
+  output logic        s_axi_arvalid,
+  input  logic        s_axi_arready,
+  output logic [11:0] s_axi_araddr,
+  input  logic        s_axi_rvalid,
+  output logic        s_axi_rready,
+  input  logic [31:0] s_axi_rdata,
+  input  logic [1:0]  s_axi_rresp
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // =================================================================
+  // State
+  // =================================================================
+  localparam int      TIMEOUT_EDGES = 400;
+  localparam realtime DRIVE_DELAY   = 0.05;
+
+  longint cycle            = 0;
+  int     error_count      = 0;
+  bit     settled          = 0;
+  int     low_count        = 0;
+  int     edges_since_release = 1000;
+  int     writes_open      = 0;
+  int     reads_open       = 0;
+  longint write_accept_cycle;
+  longint read_accept_cycle;
+  longint axi_edges        = 0;
+  bit     hold_wvalid      = 0;
+
+  function automatic void error(string text);
+    error_count++;
+    $display("BENCH ERROR axi cycle %0d: %s", cycle, text);
+  endfunction
+
+  initial begin
+    s_axi_awvalid = 0;
+    s_axi_awaddr  = '0;
+    s_axi_wvalid  = 0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_bready  = 1;
+    s_axi_arvalid = 0;
+    s_axi_araddr  = '0;
+    s_axi_rready  = 1;
+  end
+
+  // =================================================================
+  // Sampling
+  // =================================================================
+  // The slave's outputs, the phase and the reset are taken at the falling
+  // edge and used at the next rising edge, to stay clear of the race
+  // between clk and the gated clk_axi.
+  logic        phase;
+  logic        reset_n;
+  logic        awready;
+  logic        wready;
+  logic        arready;
+  logic        bvalid;
+  logic        rvalid;
+  logic [1:0]  bresp;
+  logic [1:0]  rresp;
+  logic [31:0] rdata;
+
+  always @(negedge clk) begin
+    phase   = axi_clk_phase;
+    reset_n = axi_rst_n;
+    awready = s_axi_awready;
+    wready  = s_axi_wready;
+    arready = s_axi_arready;
+    bvalid  = s_axi_bvalid;
+    rvalid  = s_axi_rvalid;
+    bresp   = s_axi_bresp;
+    rresp   = s_axi_rresp;
+    rdata   = s_axi_rdata;
+  end
+
+  // =================================================================
+  // Reset and protocol monitor
+  // =================================================================
+  always @(posedge clk) begin
+    cycle++;
+    if (reset_n !== 1'b1) begin
+      low_count++;
+      if (low_count >= 2) begin
+        settled = 1;
+        if ({awready, wready, arready, bvalid, rvalid} !== 5'b0)
+          error("AXI ready or response valid high during axi_rst_n");
+      end
+      edges_since_release = -1;
+      writes_open = 0;
+      reads_open  = 0;
+    end else begin
+      low_count = 0;
+      if (settled && phase === 1'b1) begin
+        axi_edges++;
+        if (edges_since_release >= 0) edges_since_release++;
+        else edges_since_release = 0;
+        check_edge();
+      end else if (edges_since_release < 0) begin
+        edges_since_release = 0;
+      end
+    end
+  end
+
+  // Synchronous reset of the master
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    if (reset_n !== 1'b1) begin
+      s_axi_awvalid = 0;
+      s_axi_wvalid  = 0;
+      s_axi_arvalid = 0;
+    end
+  end
+
+  // The slave may accept from the third clk_axi edge after release
+  task automatic check_edge();
+    if (edges_since_release < 3 &&
+        {awready, wready, arready, bvalid, rvalid} !== 5'b0)
+      error($sformatf("AXI slave active at clk_axi edge %0d after axi_rst_n release",
+                      edges_since_release));
+    if ($isunknown({awready, wready, arready, bvalid, rvalid}))
+      error("AXI handshake output unknown");
+    if (awready !== wready)
+      error("s_axi_awready and s_axi_wready differ");
+    if (awready === 1'b1 && !(s_axi_awvalid && s_axi_wvalid))
+      error("write accepted without both valids");
+    if (awready === 1'b1 && s_axi_awvalid) writes_open++;
+    if (arready === 1'b1 && s_axi_arvalid) reads_open++;
+    if (bvalid === 1'b1 && s_axi_bready) begin
+      writes_open--;
+      if (writes_open < 0) error("write response without a write");
+      if (bresp !== 2'b00) error($sformatf("bresp %b", bresp));
+    end
+    if (rvalid === 1'b1 && s_axi_rready) begin
+      reads_open--;
+      if (reads_open < 0) error("read response without a read");
+      if (rresp !== 2'b00) error($sformatf("rresp %b", rresp));
+    end
+  endtask
+
+  // =================================================================
+  // Transfers
+  // =================================================================
+  // Inputs of the cluster change a little after the clk edge. Changing
+  // them at the edge itself lets the simulator's gated clk_axi flops see the
+  // new values.
+  task automatic step();
+    @(posedge clk);
+    #(DRIVE_DELAY);
+  endtask
+
+  // Next clk edge that is also a clk_axi edge, outside axi_rst_n
+  task automatic wait_axi_edge();
+    do step(); while (!(phase === 1'b1 && reset_n === 1'b1));
+  endtask
+
+  task automatic write(input logic [11:0] address, input logic [31:0] data,
+                       input logic [3:0] strobe, output bit done);
+    int edges = 0;
+    done = 0;
+    wait_axi_edge();
+    s_axi_awvalid = 1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = !hold_wvalid;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+
+    forever begin
+      step();
+      if (reset_n !== 1'b1) return;
+      if (phase !== 1'b1) continue;
+      if (awready === 1'b1 && s_axi_wvalid) break;
+      if (++edges > TIMEOUT_EDGES) begin
+        error($sformatf("write to %h never accepted", address));
+        s_axi_awvalid = 0;
+        s_axi_wvalid = 0;
+        return;
+      end
+    end
+    write_accept_cycle = cycle;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+
+    forever begin
+      step();
+      if (reset_n !== 1'b1) return;
+      if (phase !== 1'b1) continue;
+      if (bvalid === 1'b1) break;
+      if (++edges > TIMEOUT_EDGES) begin
+        error($sformatf("write to %h got no response", address));
+        return;
+      end
+    end
+    done = 1;
+  endtask
+
+  task automatic read(input logic [11:0] address, output logic [31:0] data, output bit done);
+    int edges = 0;
+    done = 0;
+    data = 'x;
+    wait_axi_edge();
+    s_axi_arvalid = 1;
+    s_axi_araddr = address;
+
+    forever begin
+      step();
+      if (reset_n !== 1'b1) return;
+      if (phase !== 1'b1) continue;
+      if (arready === 1'b1) break;
+      if (++edges > TIMEOUT_EDGES) begin
+        error($sformatf("read of %h never accepted", address));
+        s_axi_arvalid = 0;
+        return;
+      end
+    end
+    read_accept_cycle = cycle;
+    s_axi_arvalid = 0;
+
+    forever begin
+      step();
+      if (reset_n !== 1'b1) return;
+      if (phase !== 1'b1) continue;
+      if (rvalid === 1'b1) break;
+      if (++edges > TIMEOUT_EDGES) begin
+        error($sformatf("read of %h got no response", address));
+        return;
+      end
+    end
+    data = rdata;
+    done = 1;
+  endtask
+
+endmodule
