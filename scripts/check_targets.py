@@ -139,9 +139,12 @@ def reset_rtl():
     return [os.path.join(ROOT, "scripts/reset_xcheck.sh"), "rtl"], {}, r"^XCHECK (PASS|FAIL) rtl"
 
 
-def reset_netlist():
-    top, core = need("TOP_SYNTH", "CORE_SYNTH")
-    return [os.path.join(ROOT, "scripts/reset_xcheck.sh"), "netlist", top, core], {}, r"^XCHECK (PASS|FAIL) netlist"
+def reset_netlist(top_key, core_key, name):
+    def target():
+        top, core = need(top_key, core_key)
+        return ([os.path.join(ROOT, "scripts/reset_xcheck.sh"), "netlist", top, core],
+                {"RESET_XCHECK_NAME": name}, r"^XCHECK (PASS|FAIL) netlist")
+    return target
 
 
 def floorplan(level, def_key, extra_lef=()):
@@ -192,7 +195,8 @@ TARGETS = [
     ("scan_shift_sce_core",    scan_core),
     ("scan_shift_rognac_sce",  scan_top),
     ("reset_xcheck_rtl",       reset_rtl),
-    ("reset_xcheck_netlist",   reset_netlist),
+    ("reset_xcheck_synth",     reset_netlist("TOP_SYNTH", "CORE_SYNTH", "synth")),
+    ("reset_xcheck_layout",    reset_netlist("TOP_NETLIST", "CORE_NETLIST", "layout")),
     ("floorplan_sce_core",     floorplan("sce_core", "CORE_DEF")),
     ("floorplan_rognac_sce",   floorplan("rognac_sce", "TOP_DEF", ("CORE_LEF",))),
     ("flat_setup_slow",        flat("slow")),
