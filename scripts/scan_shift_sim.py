@@ -327,14 +327,18 @@ def write_models(out_dir):
     digest = hashlib.sha1("\n".join(paths).encode() + open(__file__, "rb").read()).hexdigest()[:12]
     target = os.path.join(out_dir, "asap7_cells_%s.v" % digest)
     cache = target[:-2] + ".pickle"
+    # Cached as plain dictionaries, so that an import and a run share the file
     if os.path.exists(cache):
+        cells = {}
         with open(cache, "rb") as handle:
-            cells = pickle.load(handle)
+            for name, fields in pickle.load(handle).items():
+                cells[name] = Cell(name)
+                cells[name].__dict__.update(fields)
     else:
         cells = read_liberty(paths)
         os.makedirs(out_dir, exist_ok=True)
         with open(cache + ".tmp", "wb") as handle:
-            pickle.dump(cells, handle)
+            pickle.dump({name: cell.__dict__ for name, cell in cells.items()}, handle)
         os.replace(cache + ".tmp", cache)
     if not os.path.exists(target):
         os.makedirs(out_dir, exist_ok=True)
