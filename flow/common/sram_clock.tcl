@@ -5,8 +5,10 @@
 # The tree builder gives macros a tree of their own, which reached the
 # SRAMs far ahead of the flops and cost many hold buffers at their pins.
 # Before the tree is built the SRAM clock pins are taken off their nets.
-# Afterwards each pin is joined to the nearest leaf net of the register
-# tree that grew from its old net, so it sees the flops' arrival.
+# Afterwards each SRAM gets a buffer of its own at its clock pin, fed from
+# the net that feeds the nearest leaf buffer of the register tree grown
+# from its old net, so it sees about the flops' arrival. Joined to the
+# leaf itself, an SRAM far from ungated flops took 78 ps of clock slew.
 
 proc sram_clock_pins {} {
   set pattern fakeram*
@@ -87,9 +89,25 @@ proc sram_clock_attach {} {
         set best_distance $distance
       }
     }
-    if {$best eq "NULL"} { set best $root }
-    $iterm connect $best
+    set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clkbuf_$attached"]
+    set branch [odb::dbNet_create $block "sram_clknet_$attached"]
+    $branch setSigType CLOCK
+    if {$best eq "NULL"} {
+      set feed $root
+    } else {
+      set feed "NULL"
+      foreach other [$best getITerms] {
+        if {[$other isOutputSignal]} { set feed [[[$other getInst] findITerm A] getNet] }
+      }
+      if {$feed eq "NULL"} { set feed $best }
+    }
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    $iterm connect $branch
     incr attached
   }
-  utl::info FLW 152 "sram_clock: $attached SRAM clock pins attached to register leaf nets"
+  utl::info FLW 152 "sram_clock: $attached SRAM clock buffers beside the register leaf buffers"
 }

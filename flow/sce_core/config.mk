@@ -76,6 +76,7 @@ export POST_CTS_TCL           = $(FLOW_ROOT)/flow/common/post_cts.tcl
 # against the 60 ps limit, so leaves are BUFx8 or larger over 20 um
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER   = 20
+export SRAM_CLOCK_BUFFER      = BUFx8_ASAP7_75t_L
 
 # ===================================================================
 # Repair
