@@ -62,13 +62,17 @@ export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/common/scan_swap.tcl
 # Placement
 # ===================================================================
 
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY  = 0.55
+export POST_RESIZE_TCL = $(REPO_DIR)/flow/common/post_resize.tcl
 
-# The top's own flops form chains 48 to 51, stitched by location
-export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/common/scan_stitch.tcl
+# The top's own flops form chains 48 to 51, stitched by their location
+# after the first placement. This happens before the main placement,
+# whose buffer removal leaves the tied scan outputs on one shared net.
+export PRE_GLOBAL_PLACE_TCL  = $(REPO_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS           = 4
 export SCAN_FIRST_CHAIN      = 48
 export SCAN_CHAIN_FILE       = $(TOP_BUILD)/scan_chains.tsv
+export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_R
 
 # ===================================================================
 # Clock tree

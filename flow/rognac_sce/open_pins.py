@@ -7,14 +7,16 @@ every M5 signal pin, from the pin to just past the block edge.
 
 The core's abstract covers M5 with one obstruction that reaches 23 nm
 beyond its outline and encloses every pin, so the router finds no access
-point on any of them. The cut is the pin's own width plus one M5 spacing
-on each side, which keeps the top's wires on the pin's own track."""
+point on any of them. The cut is the pin's width plus 72 nm on each side
+and reaches 0.1 um past the pin's inner end. With one M5 spacing on each
+side alone the router still found no access point."""
 
 import argparse
 import re
 import sys
 
-M5_SPACING = 0.024
+CLEARANCE = 0.072
+OVERLAP   = 0.1
 
 
 def parse_pins(text):
@@ -67,9 +69,9 @@ def main():
     holes = []
     for x0, y0, x1, y1 in parse_pins(text):
         if y1 >= height - 1e-6:
-            holes.append((x0 - M5_SPACING, y0, x1 + M5_SPACING, height + 1.0))
+            holes.append((x0 - CLEARANCE, y0 - OVERLAP, x1 + CLEARANCE, height + 1.0))
         elif y0 <= 1e-6:
-            holes.append((x0 - M5_SPACING, -1.0, x1 + M5_SPACING, y1))
+            holes.append((x0 - CLEARANCE, -1.0, x1 + CLEARANCE, y1 + OVERLAP))
     if not holes:
         sys.exit("open_pins: no M5 pin on the north or south edge of " + args.lef)
 
