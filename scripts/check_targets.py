@@ -233,6 +233,9 @@ def run(name, builder):
     command, environment, verdict = built[:3]
     tool_log = built[3] if len(built) > 3 else None
     with open(log, "w") as handle:
+        handle.write("command: %s\n" % " ".join(os.path.relpath(word, ROOT) if word.startswith(ROOT) else word
+                                               for word in command))
+        handle.flush()
         status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT,
                                  env=dict(os.environ, **environment))
     with open(log) as handle:
