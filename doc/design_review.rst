@@ -46,7 +46,7 @@ named by their ``+test=`` argument.
      - serious
      - Banks split into two halves. A write into the other half stalls the
        sequencer one cycle.
-     - bench ``double_buffer``
+     - bench ``dbuf``
    * - 04
      - At 1x1 six cores make 1.5 results per cycle against the collector's
        one, with no stall, so results are lost.
@@ -108,7 +108,7 @@ named by their ``+test=`` argument.
      - The table swap can reach the last group of the previous pass.
      - minor
      - The table-select bit travels with each operation from R0.
-     - bench ``double_buffer``
+     - bench ``dbuf``
    * - 14
      - One ``clk_axi`` definition is wrong in ``shift``.
      - minor
