@@ -156,7 +156,6 @@ module rognac_sce_tb;
   longint   cycle           = 0;
   int       errors          = 0;
   bit       finishing       = 0;
-  bit       trace           = 0;
 
   bit       phase_at  [longint];
   longint   first_arrival [NUM_CORES];
@@ -239,10 +238,6 @@ module rognac_sce_tb;
       irq_previous = (irq_sampled === 1'b1);
     end
 
-    if (trace && cycle < 80)
-      $display("TRACE %0d rst %b phase %b credit %b aw %b%b w %b%b b %b%b ar %b%b r %b%b", cycle, rst_sampled,
-               phase_sampled, u_router.in_credit, s_axi_awvalid, u_axi.awready, s_axi_wvalid, u_axi.wready,
-               u_axi.bvalid, s_axi_bready, s_axi_arvalid, u_axi.arready, u_axi.rvalid, s_axi_rready);
     if (cycle >= watchdog_cycles) begin
       fail($sformatf("watchdog after %0d cycles, %0d packets still expected", cycle, model.pending()));
       finish_run();
@@ -505,7 +500,8 @@ module rognac_sce_tb;
     while (model.pending() != 0 || u_router.send_queue.size() != 0 || u_router.head_pending) begin
       @(posedge clk);
       if (++waited > limit) begin
-        fail($sformatf("%0d packets still missing after %0d cycles", model.pending(), limit));
+        fail($sformatf("packets still missing after %0d cycles, per core%s, %0d flits unsent",
+                       limit, model.pending_by_core(), u_router.send_queue.size()));
         finish_run();
       end
     end
@@ -526,6 +522,7 @@ module rognac_sce_tb;
 
   task automatic wait_credit_stall(int quiet_cycles, int limit = 5000);
     int waited = 0;
+    wait_cycles(quiet_cycles);
     while (cycle - u_router.last_credit_cycle < quiet_cycles) begin
       @(posedge clk);
       if (++waited > limit) begin
@@ -632,8 +629,8 @@ module rognac_sce_tb;
   // Double buffering of weights and permutation tables
   // -----------------------------------------------------------------
   task automatic test_dbuf();
+    int     behind;
     longint load_start;
-    longint load_end;
     longint last_credit;
     longint longest_gap = 0;
 
@@ -641,20 +638,23 @@ module rognac_sce_tb;
     load_weights(6'h3F, 0, 36);
     load_perm(6'h3F, 0);
     send_job(make_job(6'h07, 1, 0, 3, 1, 1, 0, 0));
-    send_job(make_job(6'h38, 1, 0, 4, 1, 4, 0, 0));
-    send_rows(6'h07, 5);
-    send_rows(6'h38, 4);
+    send_job(make_job(6'h38, 0, 0, 4, 2, 4, 0, 0));
+    send_rows(6'h3F, 2);
+    send_rows(6'h07, 3);
 
-    // Pass k+1 loads into the other half and table halfway through pass k
+    // Pass k+1 loads into the other half and table halfway through pass k,
+    // while rows 2 and 3 of cores 3 to 5 go into free slots behind it
     wait_results(0, 93);
-    load_start = u_router.cycle;
-    last_credit = u_router.last_credit_cycle;
+    load_start  = u_router.cycle;
+    last_credit = load_start;
     load_weights(6'h07, 1, 36);
     load_perm(6'h07, 1);
     send_rows(6'h38, 2);
+    behind = u_router.send_queue.size();
     send_job(make_job(6'h07, 1, 0, 3, 1, 9, 1, 1));
     send_rows(6'h07, 5);
-    while (u_router.send_queue.size() != 0) begin
+    behind = u_router.send_queue.size() - behind;
+    while (u_router.send_queue.size() > behind) begin
       @(posedge clk);
       if (u_router.last_credit_cycle != last_credit) begin
         if (u_router.last_credit_cycle - last_credit > longest_gap)
@@ -662,10 +662,9 @@ module rognac_sce_tb;
         last_credit = u_router.last_credit_cycle;
       end
     end
-    load_end = u_router.cycle;
-    $display("BENCH load window %0d cycles, longest gap between input credits %0d",
-             load_end - load_start, longest_gap);
-    if (longest_gap > 64) fail($sformatf("input stalled for %0d cycles during the weight load", longest_gap));
+    $display("BENCH longest gap between input credits after the load at cycle %0d: %0d cycles",
+             load_start, longest_gap);
+    if (longest_gap > 16) fail($sformatf("input stalled for %0d cycles during the weight load", longest_gap));
     wait_quiet();
 
     // Back-to-back passes on different tables and halves
@@ -747,23 +746,30 @@ module rognac_sce_tb;
     wait_quiet();
     check_registers();
 
-    // Rows 0 to 3 fill core 0, so row 4 backs up into the input queue
+    // Rows 0 to 3 fill core 0 with no job, so row 4 can only queue up
     pulse_reset(1, 0, 8);
     send_rows(6'h01, 4);
     for (int i = 0; i < 12; i++) data.push_back(random_flit());
     send_packet(TYPE_LINE, 6'h01, 9'd0, data);
     wait_credit_stall(48);
     held = u_router.credits;
-    $display("BENCH input blocked with %0d credits held, %0d flits waiting in the router",
-             held, u_router.send_queue.size());
-    if (u_router.send_queue.size() == 0)
-      fail("row 4 was accepted into the slot of row 0, which no job has read");
+    $display("BENCH input queue holds row 4 with %0d credits left", held);
 
     pulse_reset(0, 1, 8);
     wait_cycles(40);
     if (u_router.credits != held)
       fail($sformatf("credits moved from %0d to %0d across axi_rst_n", held, u_router.credits));
     reg_check(REG_IRQ_ENABLE);
+
+    // More of row 4 than the queues hold must stop at the router
+    data.delete();
+    for (int i = 0; i < 30; i++) data.push_back(random_flit());
+    send_packet(TYPE_LINE, 6'h01, 9'd12, data);
+    wait_credit_stall(48);
+    $display("BENCH input blocked with %0d credits held, %0d flits waiting in the router",
+             u_router.credits, u_router.send_queue.size());
+    if (u_router.send_queue.size() == 0)
+      fail("row 4 was accepted into the slot of row 0, which no job has read");
 
     // A flit without a credit into the full queue is dropped
     if (u_router.send_queue.size() > 0) begin
@@ -855,8 +861,7 @@ module rognac_sce_tb;
     // Each reset in the cycles around a job's last out-flit
     for (int kind = 0; kind < 2; kind++)
       for (int offset = 0; offset < 4; offset++) begin
-        longint seen = u_router.packets_received;
-        small_job(6'h01);
+        small_job();
         while (!(u_router.head_pending && u_router.pending_head[29])) @(posedge clk);
         wait_cycles(offset);
         pulse_reset(kind == 0, kind == 1, 8);
@@ -879,13 +884,8 @@ module rognac_sce_tb;
       reg_write(REG_IRQ_ENABLE, 32'h7F);
       check_registers();
       clear_irq_status();
-      if (kind != 1) begin
-        small_job();
-        wait_quiet();
-      end else begin
-        pulse_reset(1, 0, 8);
-        wait_cycles(12);
-      end
+      small_job();
+      wait_quiet();
     end
 
     // axi_rst_n between AWVALID and AWREADY drops the write
@@ -935,7 +935,7 @@ module rognac_sce_tb;
         clear_irq_status();
 
         // A read of the clk domain cut the same way
-        small_job(6'h01);
+        small_job();
         wait_quiet();
         fork
           begin
@@ -1144,6 +1144,7 @@ module rognac_sce_tb;
       bad[5] = make_job(6'h20, 0, 0, 1, 31, 0);
       foreach (bad[i]) begin
         send_job(bad[i]);
+        while (u_router.send_queue.size() != 0) @(posedge clk);
         wait_cycles(24);
         reg_check(REG_ERROR);
         reg_check(REG_IRQ_STATUS);
@@ -1261,7 +1262,6 @@ module rognac_sce_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     void'($urandom(seed));
-    trace = $test$plusargs("trace");
     clear_arrivals();
     $display("BENCH %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 

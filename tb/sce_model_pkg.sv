@@ -55,6 +55,7 @@ package sce_model_pkg;
   } descriptor_t;
 
   typedef struct {
+    int core;
     int job;
     int row;
     int group;
@@ -153,7 +154,7 @@ package sce_model_pkg;
     bit [63:0]   job_meta   [$];
     bit [5:0]    job_perm   [$];
     bit [21:0]   job_scale  [$];
-    expect_t     expected   [NUM_CORES][$];
+    expect_t     expected   [$];
 
     // Register state
     bit [5:0]    irq_status;
@@ -188,8 +189,8 @@ package sce_model_pkg;
         row_count[core] = 0;
         next_row[core]  = 0;
         job_count[core] = 0;
-        expected[core].delete();
       end
+      expected.delete();
       irq_status  = 0;
       error_flags = 0;
       reset_seen  = 1;
@@ -313,6 +314,7 @@ package sce_model_pkg;
         for (int o = 0; o < int'(desc.groups); o++)
           for (int x = 0; x < width; x += step) begin
             expect_t entry;
+            entry.core    = core;
             entry.job     = job;
             entry.row     = y;
             entry.group   = o;
@@ -320,7 +322,7 @@ package sce_model_pkg;
             entry.count   = (width - x < step) ? width - x : step;
             entry.row_end = (x + step >= width);
             entry.job_end = entry.row_end && (y == int'(desc.rows) - 1) && (o == int'(desc.groups) - 1);
-            expected[core].push_back(entry);
+            expected.push_back(entry);
           end
       return 1;
     endfunction
@@ -359,14 +361,15 @@ package sce_model_pkg;
       return acc;
     endfunction
 
-    // Head and data flits of entry index of a core's expected queue
-    function void expected_packet(int core, int index, output bit [127:0] head,
+    // Head and data flits of one entry of the expected queue
+    function void expected_packet(int index, output bit [127:0] head,
                                   output bit [127:0] data, output bit missing);
-      int          job     = expected[core][index].job;
-      int          row     = expected[core][index].row;
-      int          group_o = expected[core][index].group;
-      int          x       = expected[core][index].x;
-      int          count   = expected[core][index].count;
+      int          core    = expected[index].core;
+      int          job     = expected[index].job;
+      int          row     = expected[index].row;
+      int          group_o = expected[index].group;
+      int          x       = expected[index].x;
+      int          count   = expected[index].count;
       descriptor_t desc    = job_desc[job];
       int          group   = int'(desc.cbase) + group_o;
       bit          gap;
@@ -379,8 +382,8 @@ package sce_model_pkg;
       head[15:8]  = row[7:0];
       head[21:16] = x[5:0];
       head[26:24] = count[2:0];
-      head[28]    = expected[core][index].row_end;
-      head[29]    = expected[core][index].job_end;
+      head[28]    = expected[index].row_end;
+      head[29]    = expected[index].job_end;
       for (int k = 0; k < count; k++)
         for (int column = 0; column < 4; column++) begin
           int acc = accumulate(job, row, group_o, x + k, column, gap);
@@ -401,6 +404,7 @@ package sce_model_pkg;
       int         x;
       int         job;
       int         group_o;
+      int         index;
       bit [127:0] want_head;
       bit [127:0] want_data;
       bit         missing;
@@ -410,19 +414,20 @@ package sce_model_pkg;
         report = $sformatf("packet names core %0d, head %h", core, head);
         return 0;
       end
-      if (expected[core].size() == 0) begin
+      index = first_expected(core);
+      if (index < 0) begin
         report = $sformatf("unexpected packet from core %0d, head %h data %h", core, head, data);
         return 0;
       end
 
-      expected_packet(core, 0, want_head, want_data, missing);
-      row     = expected[core][0].row;
-      x       = expected[core][0].x;
-      job     = expected[core][0].job;
-      group_o = expected[core][0].group;
-      results[core] += expected[core][0].count;
-      job_end = expected[core][0].job_end;
-      void'(expected[core].pop_front());
+      expected_packet(index, want_head, want_data, missing);
+      row     = expected[index].row;
+      x       = expected[index].x;
+      job     = expected[index].job;
+      group_o = expected[index].group;
+      results[core] += expected[index].count;
+      job_end = expected[index].job_end;
+      expected.delete(index);
       if (job_end) begin
         jobs_done[core]++;
         job_count[core]++;
@@ -442,10 +447,22 @@ package sce_model_pkg;
       return 1;
     endfunction
 
+    // Packets are checked per core in order, across cores in any order
+    function int first_expected(int core);
+      foreach (expected[index]) if (expected[index].core == core) return index;
+      return -1;
+    endfunction
+
     function int pending();
-      int total = 0;
-      foreach (expected[core]) total += expected[core].size();
-      return total;
+      return expected.size();
+    endfunction
+
+    function string pending_by_core();
+      int count[NUM_CORES];
+      string text = "";
+      foreach (expected[index]) count[expected[index].core]++;
+      foreach (count[core]) text = {text, $sformatf(" %0d", count[core])};
+      return text;
     endfunction
 
   endclass
