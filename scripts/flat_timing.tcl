@@ -106,18 +106,41 @@ set_propagated_clock [all_clocks]
 # Reports
 # -------------------------------------------------------------------
 
-report_parasitic_annotation > $report_file.annotation
+report_parasitic_annotation -report_unannotated > $report_file.annotation
+# A driver whose net has no load gets no parasitics and needs none. The
+# loads are looked up across the hierarchy, ports included.
+proc has_load {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 1
+  }
+  set iterator [$net connected_pin_iterator]
+  set loaded 0
+  while {[$iterator has_next]} {
+    if {[[$iterator next] is_load]} {
+      set loaded 1
+    }
+  }
+  $iterator finish
+  return $loaded
+}
+
 set unannotated 0
 set annotation [open $report_file.annotation]
 foreach line [split [read $annotation] "\n"] {
-  if {[regexp {^Found (\d+) (partially )?unannotated drivers} [string trim $line] -> count]} {
-    incr unannotated $count
+  set name [string trim $line]
+  if {$name ne "" && ![string match "Found *" $name] && [has_load $name]} {
+    incr unannotated
   }
 }
 close $annotation
 
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance} -digits 1 > $report_file.max
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -fields {slew capacitance} -digits 1 > $report_file.min
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -no_line_splits -fields {slew capacitance} -digits 1 > $report_file.max
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -no_line_splits -fields {slew capacitance} -digits 1 > $report_file.min
 
 set output [open $report_file w]
 set passed 1
