@@ -891,6 +891,8 @@ def main():
         if any("::" not in register for register in registers):
             own_chains += 1
         faults += ["chain %d: %s" % (chain, fault) for fault in chain_faults[:5]]
+        if len(chain_faults) > 5:
+            faults.append("chain %d: %d more faults of the same kind" % (chain, len(chain_faults) - 5))
         print("trace chain %2d  length %5d  inversions %d  %s" % (
             chain, length, inversion, "ok" if not chain_faults else chain_faults[0]))
     if options.own_chains is not None and own_chains != options.own_chains:
