@@ -149,13 +149,15 @@ proc output_sink {net} {
       continue
     }
     if {$driver ne "NULL"} { $driver disconnect }
-    set name "[$net getName]_scan_buffer"
+    # Bus brackets inside a name do not survive the SPEF round trip
+    set base [string map {"\\" "" "\[" "_" "\]" ""} [$net getName]]
+    set name "${base}_scan_buffer"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] $name]
     set bterm [lindex [$net getBTerms] 0]
     $buffer setLocation [[$bterm getBBox] xMin] [[$bterm getBBox] yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm Y] connect $net
-    set hold [odb::dbNet_create $block "[$net getName]_scan_tie"]
+    set hold [odb::dbNet_create $block "${base}_scan_tie"]
     [$buffer findITerm A] connect $hold
     if {$driver ne "NULL"} { $driver connect $hold }
     return [$buffer findITerm A]
