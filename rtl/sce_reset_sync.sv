@@ -26,6 +26,7 @@ module sce_reset_sync (
     end
   end
 
-  assign rst_out_n = stage2;
+  // The stages hold scan data in shift, so the output is forced off too
+  assign rst_out_n = stage2 | test_mode;
 
 endmodule
