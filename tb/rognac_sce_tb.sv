@@ -685,7 +685,7 @@ module rognac_sce_tb;
     real    rate;
 
     bring_up(20, 25);
-    load_weights(6'h3F, 0, 16);
+    load_weights(6'h3F, 0, 32);
     load_perm(6'h3F, 0);
     send_rows(6'h3F, 4);
     send_job(make_job(6'h3F, 0, 0, 4, 4, 0));
