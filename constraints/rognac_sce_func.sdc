@@ -34,11 +34,15 @@ create_generated_clock -name clk_axi -source [get_ports clk] -edges {1 2 5} \
 # Mode
 # ===================================================================
 
+# Test mode is off, so the divider's gate and the reset synchronizer
+# work as in operation
 set_case_analysis 0 [get_ports test_mode]
 
-# The layout flow leaves scan_en free so that repair also sees the hold
-# paths of the shift chains; timing runs of this mode hold it at 0.
-if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
+# The layout flow sets SCAN_EN_FREE, which leaves scan_en free so that
+# repair also pads the hold paths of the shift chains.
+set scan_en_free [expr {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)}]
+if {!$scan_en_free} {
+  # Scan shift is off in functional operation
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -74,14 +78,24 @@ set_output_delay {*}$axi_outside -min 0   $axi_outputs
 set_output_delay {*}$outside -max 320 [get_ports {irq axi_clk_phase}]
 set_output_delay {*}$outside -min 0   [get_ports {irq axi_clk_phase}]
 
-# Scan chain ports toggle in this mode but are read only in shift, so
-# their paths get the whole period. scan_en and test_mode are held
-# constant here and get no budget, which leaves the layout flow to buffer
-# scan_en for slew alone.
-set_input_delay  {*}$outside -max 0 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# Scan chains
+if {$scan_en_free} {
+  # The flow times the chain ports as in shift, so that their hold paths
+  # into the scan flops and the cores get padded
+  set_input_delay  {*}$outside -max 0 [get_ports scan_in*]
+  set_input_delay  {*}$outside -min 0 [get_ports scan_in*]
+  set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+} else {
+  # Chain ports carry data only in shift, where they have their budget.
+  # Here they are bounded to one period and carry no hold check.
+  set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_in*]
+  set_max_delay -ignore_clock_latency $clk_period -to   [get_ports scan_out*]
+
+  # No hold check on the chain ports outside shift, as above
+  set_false_path -hold -from [get_ports scan_in*]
+  set_false_path -hold -to   [get_ports scan_out*]
+}
 
 # ===================================================================
 # Asynchronous resets

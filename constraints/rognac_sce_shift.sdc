@@ -17,7 +17,10 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # Mode
 # ===================================================================
 
+# Test mode holds the divider's gate open and the resets released
 set_case_analysis 1 [get_ports test_mode]
+
+# Every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/rognac_sce_common.sdc
