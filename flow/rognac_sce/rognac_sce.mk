@@ -29,7 +29,7 @@ TOP_PNR = $(PNR_MAKE) DESIGN_CONFIG=$(FLOW_ROOT)/flow/rognac_sce/config.mk WORK_
   TOP_NETLIST=$(TOP_NETLIST) CORE_VIEWS=$(TOP_CORE_VIEWS) CORE_LEF=$(TOP_CORE_LEF) TOP_BUILD=$(TOP_BUILD) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt)"
 
-.PHONY: synth-top top top-place top-cts top-grt top-route top-pictures
+.PHONY: synth-top top top-place top-cts top-grt top-route top-pictures top-figures
 
 synth-top:  $(TOP_STAMPS)/synth
 top-place:  $(TOP_STAMPS)/place
@@ -103,4 +103,24 @@ top-pictures:
 	    CORE_LEF=$(TOP_CORE_LEF) STAGE_DEF=$(TOP_STAGES)/$$stage.def \
 	    STAGE_PNG=$(TOP_STAGES)/$$stage.png \
 	    $(PICTURE_TOOL) flow/rognac_sce/picture.tcl > $(TOP_STAGES)/$$stage.png.log 2>&1 || exit 1; \
+	done
+
+# ===================================================================
+# Stage figures
+# ===================================================================
+
+TOP_FAST_LIBS = $(foreach vt,$(SYNTH_VTS),$(foreach group,$(SYNTH_GROUPS),\
+                  $(firstword $(filter-out %250407.lib.gz,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))))
+
+top-figures:
+	mkdir -p $(TOP_STAGES)
+	for stage in 3_place 4_cts 5_1_grt 5_route; do \
+	  [ -f $(TOP_RESULT)/$$stage.odb ] || continue; \
+	  propagated=$$(case $$stage in 3_place) echo 0;; *) echo 1;; esac); \
+	  extract=$$(case $$stage in 5_route) echo 1;; *) echo 0;; esac); \
+	  STAGE_ODB=$(TOP_RESULT)/$$stage.odb PROPAGATED=$$propagated EXTRACT=$$extract \
+	    SLOW_LIB_FILES="$(SYNTH_LIBS) $(TOP_CORE_VIEWS)/sce_core_slow.lib" \
+	    FAST_LIB_FILES="$(TOP_FAST_LIBS) $(TOP_CORE_VIEWS)/sce_core_fast.lib" \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(call pnr_run,flow/rognac_sce/stage_figures.tcl,$(TOP_STAGES)/$$stage.figures) || exit 1; \
 	done
