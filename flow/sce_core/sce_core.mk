@@ -96,8 +96,9 @@ $(CORE_STAMPS)/gds: $(CORE_STAMPS)/final FORCE
 # Hand-off views
 # ===================================================================
 
-CORE_VIEW_CORNERS := slow fast
+CORE_VIEW_CORNERS := slow typical fast
 CORE_VIEW_LIBS_slow := $(SYNTH_LIBS) $(CORE_SRAM_LIBS)
+CORE_VIEW_LIBS_typical := $(subst _SS_,_TT_,$(SYNTH_LIBS)) $(CORE_SRAM_LIBS)
 CORE_VIEW_LIBS_fast := $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(CORE_SRAM_LIBS)
 
 $(CORE_STAMPS)/views: $(CORE_STAMPS)/gds FORCE
