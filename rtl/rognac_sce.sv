@@ -189,7 +189,7 @@ module rognac_sce
   // Collection and NoC output
   // =================================================================
 
-  logic [3:0]               scale_group;
+  logic [3:0][3:0]          scale_group;
   logic [3:0][21:0]         scale_entry;
   logic                     packet_valid;
   logic                     packet_ready;

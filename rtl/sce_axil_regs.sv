@@ -41,7 +41,7 @@ module sce_axil_regs
   input  logic                      packet_error,
   input  logic                      overflow,
 
-  input  logic [3:0]                scale_group,
+  input  logic [3:0][3:0]           scale_group,
   output logic [3:0][21:0]          scale_entry,
 
   output logic                      irq
@@ -167,7 +167,7 @@ module sce_axil_regs
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      scale_entry[lane] = scale_table[{scale_group, 2'(lane)}];
+      scale_entry[lane] = scale_table[{scale_group[lane], 2'(lane)}];
     end
   end
 

@@ -19,7 +19,7 @@ module sce_collect
   input  logic [NUM_CORES-1:0]                   res_job_end,
   output logic [NUM_CORES-1:0]                   res_credit,
 
-  output logic [3:0]                             scale_group,
+  output logic [3:0][3:0]                        scale_group,
   input  logic [3:0][21:0]                       scale_entry,
 
   output logic                                   packet_valid,
@@ -31,6 +31,7 @@ module sce_collect
 );
 
   localparam int RESULT_BITS = 128 + 4 + 8 + 6 + 3 + 3;
+  localparam int GROUP_LSB   = RESULT_BITS - 128 - 4;
 
   // =================================================================
   // Result buffers
@@ -42,7 +43,10 @@ module sce_collect
   logic [NUM_CORES-1:0]                  push_emit;
   logic [NUM_CORES-1:0]                  buffer_valid;
   logic [NUM_CORES-1:0][RESULT_BITS-1:0] buffer_head;
+  logic [NUM_CORES-1:0]                  buffer_index;
+  logic [RESULT_BITS-1:0]                buffer_entry [NUM_CORES][2];
   logic [NUM_CORES-1:0]                  buffer_pop;
+  logic [NUM_CORES-1:0]                  buffer_free;
   logic [NUM_CORES-1:0]                  head_emit;
   logic [NUM_CORES-1:0]                  head_mode;
 
@@ -61,16 +65,19 @@ module sce_collect
     sce_result_buffer #(
       .WIDTH (RESULT_BITS)
     ) u_buffer (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (res_valid[core]),
-      .push_data ({res_data[core], res_group[core], res_row[core], res_x[core],
-                   res_mode[core], res_row_end[core], res_job_end[core],
-                   push_slot[core], push_emit[core]}),
-      .credit    (res_credit[core]),
-      .valid     (buffer_valid[core]),
-      .head_data (buffer_head[core]),
-      .pop       (buffer_pop[core])
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .push       (res_valid[core]),
+      .push_data  ({res_data[core], res_group[core], res_row[core], res_x[core],
+                    res_mode[core], res_row_end[core], res_job_end[core],
+                    push_slot[core], push_emit[core]}),
+      .credit     (res_credit[core]),
+      .valid      (buffer_valid[core]),
+      .head_data  (buffer_head[core]),
+      .head_index (buffer_index[core]),
+      .entry      (buffer_entry[core]),
+      .pop        (buffer_pop[core]),
+      .free       (buffer_free[core])
     );
 
     assign head_mode[core] = buffer_head[core][5];
@@ -139,20 +146,22 @@ module sce_collect
   // Issue
   // =================================================================
 
-  logic [127:0] issue_data;
-  logic [3:0]   issue_group;
-  logic [7:0]   issue_row;
-  logic [5:0]   issue_x;
-  logic         issue_mode;
-  logic         issue_row_end;
-  logic         issue_job_end;
-  logic [1:0]   issue_slot;
-  logic         issue_emit;
+  logic       issue_mode;
+  logic       issue_emit;
+  logic [3:0] issue_group;
 
-  assign {issue_data, issue_group, issue_row, issue_x, issue_mode,
-          issue_row_end, issue_job_end, issue_slot, issue_emit} = buffer_head[grant];
-
-  assign scale_group = issue_group;
+  always_comb begin
+    issue_mode  = 1'b0;
+    issue_emit  = 1'b0;
+    issue_group = '0;
+    for (int core = 0; core < NUM_CORES; core++) begin
+      if (grant == 3'(core)) begin
+        issue_mode  = head_mode[core];
+        issue_emit  = head_emit[core];
+        issue_group = buffer_head[core][GROUP_LSB +: 4];
+      end
+    end
+  end
 
   // INT8 packets issued and not yet sent
   assign packet_issued = grant_valid & issue_emit & ~issue_mode;
@@ -171,28 +180,23 @@ module sce_collect
   end
 
   // =================================================================
-  // Stage 0 register
+  // Pick register
   // =================================================================
 
-  logic                  stage0_valid;
-  logic [2:0]            stage0_core;
-  logic [3:0][31:0]      stage0_acc;
-  logic [3:0][15:0]      stage0_scale;
-  logic [3:0][5:0]       stage0_shift;
-  logic [3:0]            stage0_group;
-  logic [7:0]            stage0_row;
-  logic [5:0]            stage0_x;
-  logic                  stage0_mode;
-  logic                  stage0_row_end;
-  logic                  stage0_job_end;
-  logic [1:0]            stage0_slot;
-  logic                  stage0_emit;
+  // The grant is registered as a one-hot select of the granted entry, together
+  // with the channel group that addresses the scale table. The entry itself is
+  // read in the next cycle, and its credit returns only then.
+  logic                      pick_valid;
+  logic [NUM_CORES-1:0][1:0] pick_select;
+  logic [2:0]                pick_core;
+  logic [3:0][3:0]           pick_group;
+  logic [3:0]                pick_mode;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage0_valid <= 1'b0;
+      pick_valid <= 1'b0;
     end else if (advance) begin
-      stage0_valid <= grant_valid;
+      pick_valid <= grant_valid;
     end
   end
 
@@ -206,37 +210,100 @@ module sce_collect
     .gated_clk   (pipeline_clk)
   );
 
-  // INT32 results pass the lanes with scale 1 and shift 0
+  // One copy of the group and mode for each lane's scale read
   always_ff @(posedge pipeline_clk) begin
-    stage0_core    <= grant;
-    stage0_acc     <= issue_data;
-    stage0_group   <= issue_group;
-    stage0_row     <= issue_row;
-    stage0_x       <= issue_x;
-    stage0_mode    <= issue_mode;
-    stage0_row_end <= issue_row_end;
-    stage0_job_end <= issue_job_end;
-    stage0_slot    <= issue_slot;
-    stage0_emit    <= issue_emit;
-    for (int lane = 0; lane < 4; lane++) begin
-      stage0_scale[lane] <= issue_mode ? 16'd1 : scale_entry[lane][15:0];
-      stage0_shift[lane] <= issue_mode ? 6'd0 : scale_entry[lane][21:16];
+    pick_core  <= grant;
+    pick_group <= {4{issue_group}};
+    pick_mode  <= {4{issue_mode}};
+    for (int core = 0; core < NUM_CORES; core++) begin
+      pick_select[core][0] <= grant_valid & (grant == 3'(core)) & ~buffer_index[core];
+      pick_select[core][1] <= grant_valid & (grant == 3'(core)) & buffer_index[core];
     end
+  end
+
+  always_comb begin
+    for (int core = 0; core < NUM_CORES; core++) begin
+      buffer_free[core] = advance & (pick_select[core] != '0);
+    end
+  end
+
+  // =================================================================
+  // Stage 0 register
+  // =================================================================
+
+  logic [127:0] picked_data;
+  logic [3:0]   picked_group;
+  logic [7:0]   picked_row;
+  logic [5:0]   picked_x;
+  logic         picked_mode;
+  logic         picked_row_end;
+  logic         picked_job_end;
+  logic [1:0]   picked_slot;
+  logic         picked_emit;
+
+  always_comb begin
+    logic [RESULT_BITS-1:0] picked;
+    picked = '0;
+    for (int core = 0; core < NUM_CORES; core++) begin
+      for (int index = 0; index < 2; index++) begin
+        picked = picked | ({RESULT_BITS{pick_select[core][index]}} & buffer_entry[core][index]);
+      end
+    end
+    {picked_data, picked_group, picked_row, picked_x, picked_mode,
+     picked_row_end, picked_job_end, picked_slot, picked_emit} = picked;
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      scale_group[lane] = pick_group[lane];
+    end
+  end
+
+  logic       stage0_valid;
+  logic [2:0] stage0_core;
+  logic [3:0] stage0_group;
+  logic [7:0] stage0_row;
+  logic [5:0] stage0_x;
+  logic       stage0_mode;
+  logic       stage0_row_end;
+  logic       stage0_job_end;
+  logic [1:0] stage0_slot;
+  logic       stage0_emit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage0_valid <= 1'b0;
+    end else if (advance) begin
+      stage0_valid <= pick_valid;
+    end
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    stage0_core    <= pick_core;
+    stage0_group   <= picked_group;
+    stage0_row     <= picked_row;
+    stage0_x       <= picked_x;
+    stage0_mode    <= picked_mode;
+    stage0_row_end <= picked_row_end;
+    stage0_job_end <= picked_job_end;
+    stage0_slot    <= picked_slot;
+    stage0_emit    <= picked_emit;
   end
 
   // =================================================================
   // Requantization lanes
   // =================================================================
 
+  // Each lane holds its own stage 0 register, level with the one above
   logic [3:0][31:0] lane_result;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
     sce_requant_lane u_lane (
       .clk     (pipeline_clk),
-      .acc     (stage0_acc[lane]),
-      .scale   (stage0_scale[lane]),
-      .shift   (stage0_shift[lane]),
-      .mode    (stage0_mode),
+      .acc     (picked_data[32*lane +: 32]),
+      .scale   (scale_entry[lane][15:0]),
+      .shift   (scale_entry[lane][21:16]),
+      .mode    (pick_mode[lane]),
       .result  (lane_result[lane])
     );
   end

@@ -17,39 +17,78 @@ module sce_requant_lane (
   localparam int DIGITS   = 9;
 
   // =================================================================
+  // Stage 0  input register and Booth recoding
+  // =================================================================
+
+  // INT32 results pass with scale 1 and shift 0
+  logic [17:0]       multiplier;
+  logic [DIGITS-1:0] negate;
+  logic [DIGITS-1:0] one;
+  logic [DIGITS-1:0] two;
+
+  assign multiplier = mode ? 18'd1 : {2'b00, scale};
+
+  always_comb begin
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      logic [2:0] triple;
+      triple       = (digit == 0) ? {multiplier[1:0], 1'b0} : multiplier[2*digit-1 +: 3];
+      negate[digit] = triple[2];
+      one[digit]    = triple[1] ^ triple[0];
+      two[digit]    = (triple == 3'b100) | (triple == 3'b011);
+    end
+  end
+
+  logic signed [31:0] acc_0;
+  logic [DIGITS-1:0]  negate_0;
+  logic [DIGITS-1:0]  one_0;
+  logic [DIGITS-1:0]  two_0;
+  logic [5:0]         shift_0;
+  logic               mode_0;
+
+  always_ff @(posedge clk) begin
+    acc_0    <= acc;
+    negate_0 <= negate;
+    one_0    <= one;
+    two_0    <= two;
+    shift_0  <= mode ? 6'd0 : shift;
+    mode_0   <= mode;
+  end
+
+  // =================================================================
   // Stage 1  Booth rows to carry-save form
   // =================================================================
 
   // Rows are formed modulo 2**49. The product and rounding term always fit,
   // so the carries lost off the top never change the result.
-  logic [SUM_BITS-1:0]              multiplicand;
-  logic [17:0]                      multiplier;
-  logic [DIGITS-1:0][SUM_BITS-1:0]  rows;
+  logic [DIGITS-1:0][SUM_BITS-1:0] rows;
 
-  assign multiplicand = SUM_BITS'(acc);
-  assign multiplier   = {2'b00, scale};
+  // The +1 of each negated row sits in the empty low bits of the next row.
+  // Every bit of a row above its 34-bit multiple copies one extension bit,
+  // which keeps the sign of the accumulator off a wide fan-out.
+  logic [33:0] multiplicand;
 
-  // The +1 of each negated row sits in the empty low bits of the next row
+  assign multiplicand = 34'(acc_0);
+
   always_comb begin
-    logic                negate;
-    logic                one;
-    logic                two;
-    logic                negate_last;
-    logic [SUM_BITS-1:0] selected;
+    logic [33:0] selected;
+    logic [33:0] multiple;
+    logic        extension;
 
-    negate_last = 1'b0;
     for (int digit = 0; digit < DIGITS; digit++) begin
-      logic [2:0] triple;
-      triple   = (digit == 0) ? {multiplier[1:0], 1'b0} : multiplier[2*digit-1 +: 3];
-      negate   = triple[2];
-      one      = triple[1] ^ triple[0];
-      two      = (triple == 3'b100) | (triple == 3'b011);
-      selected = ({SUM_BITS{one}} & multiplicand) | ({SUM_BITS{two}} & (multiplicand << 1));
-      rows[digit] = ((selected ^ {SUM_BITS{negate}}) << (2 * digit));
-      if (digit > 0) begin
-        rows[digit][2*digit-2] = negate_last;
+      selected  = ({34{one_0[digit]}} & multiplicand)
+                | ({34{two_0[digit]}} & (multiplicand << 1));
+      multiple  = selected ^ {34{negate_0[digit]}};
+      extension = multiple[33];
+      rows[digit] = '0;
+      for (int bit_index = 0; bit_index < SUM_BITS; bit_index++) begin
+        if (bit_index >= 2 * digit) begin
+          rows[digit][bit_index] = (bit_index - 2 * digit < 34) ? multiple[bit_index - 2 * digit]
+                                                                : extension;
+        end
       end
-      negate_last = negate;
+      if (digit > 0) begin
+        rows[digit][2*digit-2] = negate_0[digit-1];
+      end
     end
   end
 
@@ -58,7 +97,10 @@ module sce_requant_lane (
   logic [3:0][SUM_BITS-1:0] level_2;
   logic [2:0][SUM_BITS-1:0] level_3;
   logic [SUM_BITS-1:0]      tree_sum;
+  // Bit 0 of the carry row is always 0 and is not stored
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [SUM_BITS-1:0]      tree_carry;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [1:0][SUM_BITS-1:0] compress(input logic [SUM_BITS-1:0] first,
                                                         input logic [SUM_BITS-1:0] second,
@@ -79,15 +121,38 @@ module sce_requant_lane (
   assign {tree_carry, tree_sum} = compress(level_3[0], level_3[1], level_3[2]);
 
   logic [SUM_BITS-1:0] sum_1;
-  logic [SUM_BITS-1:0] carry_1;
+  logic [SUM_BITS-1:1] carry_1;
   logic [5:0]          shift_1;
   logic                mode_1;
 
   always_ff @(posedge clk) begin
     sum_1   <= tree_sum;
-    carry_1 <= tree_carry;
-    shift_1 <= shift;
-    mode_1  <= mode;
+    carry_1 <= tree_carry[SUM_BITS-1:1];
+    shift_1 <= shift_0;
+    mode_1  <= mode_0;
+  end
+
+  // Shift selects one-hot
+  logic [5:0] coarse;
+  logic [7:0] fine;
+
+  always_comb begin
+    for (int step = 0; step < 6; step++) begin
+      coarse[step] = (shift_0[5:3] == 3'(step));
+    end
+    for (int step = 0; step < 8; step++) begin
+      fine[step] = (shift_0[2:0] == 3'(step));
+    end
+  end
+
+  logic [5:0] coarse_1;
+  logic [7:0] fine_1;
+  logic       zero_1;
+
+  always_ff @(posedge clk) begin
+    coarse_1 <= coarse;
+    fine_1   <= fine;
+    zero_1   <= (shift_0 >= 6'd48);
   end
 
   // =================================================================
@@ -99,37 +164,28 @@ module sce_requant_lane (
 
   logic signed [SUM_BITS-1:0] sum;
   logic        [SUM_BITS-1:0] upper_mask;
-  logic        [5:0]          coarse;
-  logic        [7:0]          fine;
   logic signed [SUM_BITS-1:0] sum_2;
   logic        [SUM_BITS-1:0] upper_mask_2;
-  logic        [5:0]          coarse_2;
+  logic        [5:0]          coarse_low_2;
+  logic        [5:0]          coarse_high_2;
   logic        [7:0]          fine_2;
   logic                       zero_2;
   logic                       mode_2;
 
-  assign sum = sum_1 + carry_1;
+  assign sum = sum_1 + {carry_1, 1'b0};
 
   // Sum bits from shift + 7 up must all equal the sign, or the shifted value leaves INT8
   assign upper_mask = ({SUM_BITS{1'b1}} << 7) << shift_1;
 
-  // The shift is split into one-hot steps of 8 bits and of 1 bit for the next stage
-  always_comb begin
-    for (int step = 0; step < 6; step++) begin
-      coarse[step] = (shift_1[5:3] == 3'(step));
-    end
-    for (int step = 0; step < 8; step++) begin
-      fine[step] = (shift_1[2:0] == 3'(step));
-    end
-  end
-
+  // Each half of the coarse step drives eight bits, to keep its fan-out low
   always_ff @(posedge clk) begin
-    sum_2        <= sum;
-    upper_mask_2 <= upper_mask;
-    coarse_2     <= coarse;
-    fine_2       <= fine;
-    zero_2       <= (shift_1 >= 6'd48);
-    mode_2       <= mode_1;
+    sum_2         <= sum;
+    upper_mask_2  <= upper_mask;
+    coarse_low_2  <= coarse_1;
+    coarse_high_2 <= coarse_1;
+    fine_2        <= fine_1;
+    zero_2        <= zero_1;
+    mode_2        <= mode_1;
   end
 
   // =================================================================
@@ -140,6 +196,7 @@ module sce_requant_lane (
   logic [15:0]       coarse_shifted;
   logic [8:0]        window;
   logic [7:0]        truncated;
+  logic [7:0]        rounded;
   logic              round_bit;
   logic              negative;
   logic              above;
@@ -152,8 +209,11 @@ module sce_requant_lane (
   always_comb begin
     coarse_shifted = '0;
     for (int step = 0; step < 6; step++) begin
-      if (coarse_2[step]) begin
-        coarse_shifted = coarse_shifted | 16'($signed(doubled) >>> (8 * step));
+      if (coarse_low_2[step]) begin
+        coarse_shifted[7:0] = coarse_shifted[7:0] | 8'($signed(doubled) >>> (8 * step));
+      end
+      if (coarse_high_2[step]) begin
+        coarse_shifted[15:8] = coarse_shifted[15:8] | 8'($signed(doubled) >>> (8 * step + 8));
       end
     end
     window = '0;
@@ -166,22 +226,22 @@ module sce_requant_lane (
 
   assign truncated = window[8:1];
   assign round_bit = window[0];
+  assign rounded   = truncated + 8'(round_bit);
   assign negative  = sum_2[SUM_BITS-1];
   assign above     = ~negative & ((sum_2 & upper_mask_2) != '0);
   assign below     = negative & ((~sum_2 & upper_mask_2) != '0);
 
-  // The product stays below 2**47 in size, so every shift of 48 or more gives 0
+  // The product stays below 2**47 in size, so every shift of 48 or more gives 0.
+  // Rounding up from 127 is the only way out of range inside the window.
   always_comb begin
     if (zero_2) begin
       saturated = '0;
-    end else if (above) begin
+    end else if (above | (~negative & round_bit & (truncated == 8'h7f))) begin
       saturated = 8'h7f;
     end else if (below) begin
       saturated = 8'h80;
-    end else if (truncated == 8'h7f) begin
-      saturated = 8'h7f;
     end else begin
-      saturated = truncated + 8'(round_bit);
+      saturated = rounded;
     end
   end
 

@@ -14,10 +14,12 @@ module sce_result_buffer #(
 
   output logic             valid,
   output logic [WIDTH-1:0] head_data,
-  input  logic             pop
+  output logic             head_index,
+  output logic [WIDTH-1:0] entry [2],
+  input  logic             pop,
+  input  logic             free
 );
 
-  logic [WIDTH-1:0] entry [2];
   logic             read_index;
   logic             write_index;
   logic [1:0]       count;
@@ -38,11 +40,14 @@ module sce_result_buffer #(
       read_index  <= read_index ^ pop;
       write_index <= write_index ^ push;
       count       <= count + 2'(push) - 2'(pop);
-      credit      <= pop;
+      credit      <= free;
     end
   end
 
-  assign valid     = (count != '0);
-  assign head_data = entry[read_index];
+  // An entry is read once more in the cycle after its pop, so its credit
+  // waits for free, which comes with that read
+  assign valid      = (count != '0);
+  assign head_data  = entry[read_index];
+  assign head_index = read_index;
 
 endmodule
