@@ -14,9 +14,15 @@ read_db  $::env(STAGE_ODB)
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
 
-# The platform gives M8 and M9 no resistance
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# The technology LEF states no resistance. These are ohms a square and
+# a cut as the sign-off drop check takes them, M8 and M9 as M7.
+set ohms {
+  M1 1.268  M2 0.832  M3 0.654  M4 0.487  M5 0.463  M6 0.380  M7 0.401  M8 0.401  M9 0.401
+  V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8   V6 8.2    V7 8.2    V8 6.3
+}
+dict for {layer value} $ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $value
+}
 
 # ===================================================================
 # Loads

@@ -3,13 +3,19 @@
 # open_pins.py  Core abstract with M5 obstructions cut at pins
 # ===================================================================
 """Copy the core's LEF with a channel cut into its M5 obstruction above
-every M5 signal pin, from the pin to just past the block edge.
+every M5 signal pin, from the pin to just past the block edge, and with
+its supply pins on M6 alone.
 
 The core's abstract covers M5 with one obstruction that reaches 23 nm
 beyond its outline and encloses every pin, so the router finds no access
 point on any of them. The cut is the pin's width plus 72 nm on each side
 and reaches 0.1 um past the pin's inner end. With one M5 spacing on each
-side alone the router still found no access point."""
+side alone the router still found no access point.
+
+The supply pins also list the 18 nm ends of the core's M1 and M2 rails
+at its edge, which nothing at the top touches. The drop analysis joined
+each core's whole current to one of these ends, so they are left out.
+The top feeds the cores through their M6 pins only."""
 
 import argparse
 import re
@@ -33,6 +39,13 @@ def parse_pins(text):
             if match and layer == "M5":
                 pins.append(tuple(float(value) for value in match.groups()))
     return pins
+
+
+def supply_on_m6(text):
+    """Drop the M1 and M2 shapes of the VDD and VSS pins."""
+    def strip(match):
+        return re.sub(r"      LAYER (M1|M2) ;\n(?:\s+RECT[^\n]*\n)+", "", match.group(0))
+    return re.sub(r"^  PIN (VDD|VSS)\n.*?^  END \1\n", strip, text, flags=re.M | re.S)
 
 
 def cut_obstruction(box, holes):
@@ -82,7 +95,7 @@ def main():
 
     start = obs_at + obstruction.start(2)
     end = obs_at + obstruction.end(2)
-    open(args.out, "w").write(text[:start] + rects + text[end:])
+    open(args.out, "w").write(supply_on_m6(text[:start] + rects + text[end:]))
     print("open_pins: %d pins opened, M5 obstruction in %d rectangles" % (len(holes), len(pieces)))
 
 
