@@ -62,7 +62,7 @@ export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/common/scan_swap.tcl
 # Placement
 # ===================================================================
 
-export PLACE_DENSITY  = 0.55
+export PLACE_DENSITY   = 0.55
 export POST_RESIZE_TCL = $(REPO_DIR)/flow/common/post_resize.tcl
 
 # The top's own flops form chains 48 to 51, stitched by their location
