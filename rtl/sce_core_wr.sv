@@ -45,6 +45,8 @@ module sce_core_wr
   logic [ENTRY_BITS-4:0]            head_entry;
   logic [2:0]                       head_target;
   logic [POINTER_BITS-1:0]          next_read_pointer;
+  logic [2:0]                       stored_target;
+  logic                             incoming_head;
   logic [2:0]                       next_head_target;
   logic                             head_valid;
   logic                             push;
@@ -99,17 +101,23 @@ module sce_core_wr
 
   // The head type is kept in a register of its own, because it starts the
   // weight stall, which reaches the line buffer address pins in the same
-  // cycle. It follows the entry that the read pointer moves to.
+  // cycle. It follows the entry that the read pointer moves to, or the
+  // incoming entry when that one is written there. The incoming entry
+  // joins only at the last multiplexer, to keep the input ports off the
+  // entry select.
   assign next_read_pointer = pop ? (read_pointer == POINTER_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1) : read_pointer;
 
   always_comb begin
-    next_head_target = wr_target;
+    stored_target = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (next_read_pointer == POINTER_BITS'(entry) && !(push && write_pointer == POINTER_BITS'(entry))) begin
-        next_head_target = entries[entry][ENTRY_BITS-1 -: 3];
+      if (next_read_pointer == POINTER_BITS'(entry)) begin
+        stored_target = entries[entry][ENTRY_BITS-1 -: 3];
       end
     end
   end
+
+  assign incoming_head    = write_pointer == next_read_pointer;
+  assign next_head_target = push && incoming_head ? wr_target : stored_target;
 
   always_ff @(posedge clk) begin
     head_target <= next_head_target;
