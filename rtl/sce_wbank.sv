@@ -73,8 +73,9 @@ module sce_wbank
   // ---------------------------------------------------------------
 
   // A held pipeline re-reads the word of the operation in R2, whose data
-  // is still at the bank outputs. The write waits for the bubble that
-  // the sequencer left behind it.
+  // is still at the bank outputs. The sequencer issues nothing in the
+  // cycle that stages a write, so the port is free for it at the next
+  // advance.
   assign read_now     = advance ? valid_r1 : valid_r2;
   assign read_word    = advance ? word_r1 : word_r2;
   assign write_now    = stage_valid && !read_now;
