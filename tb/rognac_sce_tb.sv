@@ -656,7 +656,7 @@ module rognac_sce_tb;
     behind = u_router.send_queue.size() - behind;
     while (u_router.send_queue.size() > behind) begin
       @(posedge clk);
-      if (u_router.last_credit_cycle != last_credit) begin
+      if (u_router.last_credit_cycle > last_credit) begin
         if (u_router.last_credit_cycle - last_credit > longest_gap)
           longest_gap = u_router.last_credit_cycle - last_credit;
         last_credit = u_router.last_credit_cycle;
@@ -669,8 +669,9 @@ module rognac_sce_tb;
 
     // Back-to-back passes on different tables and halves
     send_job(make_job(6'h07, 0, 0, 1, 2, 0, 0, 0));
+    send_rows(6'h07, 1);
     send_job(make_job(6'h07, 0, 0, 1, 2, 0, 1, 1));
-    send_rows(6'h07, 2);
+    send_rows(6'h07, 1);
     wait_quiet();
     check_registers();
   endtask
