@@ -17,7 +17,7 @@ include tools/tools.mk
 STAMP  = $(FLOW_ROOT)/flow/common/stamp.sh
 staged = @$(STAMP) check $(1) $(2) || { $(3) && $(STAMP) write $(1) $(2); }
 
-.PHONY: all cells test signoff clean FORCE
+.PHONY: all cells test ci signoff clean FORCE
 FORCE:
 
 all: cells core core-views core-reports
@@ -46,6 +46,24 @@ include flow/sce_core/sce_core.mk
 
 test:
 	bash scripts/run_bench.sh
+
+# ===================================================================
+# Continuous integration
+# ===================================================================
+
+CORE_PLACED := build/sce_core/reports/3_place.def
+TOP_PLACED  := build/rognac_sce/stages/3_place.def
+
+ci: cells
+	$(MAKE) test
+	signoff run signoff/sce_core.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-sce_core
+	signoff run signoff/rognac_sce.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-rognac_sce
+	$(MAKE) core core-views core-reports top top-figures
+	$(PYTHON) scripts/check_flow.py
+	signoff run signoff/sce_core.toml --early $(CORE_PLACED) --out $(BUILD)/signoff/ci-sce_core.early
+	signoff run signoff/rognac_sce.toml --early $(TOP_PLACED) --out $(BUILD)/signoff/ci-rognac_sce.early
+	$(PYTHON) scripts/check_targets.py --only floorplan_sce_core,floorplan_rognac_sce,cells_sce_core,cells_rognac_sce
+	$(MAKE) equiv
 
 # Each level adds its name to SIGNOFF_LEVELS; the core goes first, since
 # the top reads its views
