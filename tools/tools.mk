@@ -41,3 +41,5 @@ pnr_run = $(PNR_TOOL) -threads $(FLOW_THREADS) -no_splash -exit $(1) > $(2) 2>&1
   || { tail -20 $(2); exit 1; }
 
 PICTURE_TOOL = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+include tools/equiv.mk
