@@ -29,13 +29,14 @@ TOP_PNR = $(PNR_MAKE) DESIGN_CONFIG=$(FLOW_ROOT)/flow/rognac_sce/config.mk WORK_
   TOP_NETLIST=$(TOP_NETLIST) CORE_VIEWS=$(TOP_CORE_VIEWS) CORE_LEF=$(TOP_CORE_LEF) TOP_BUILD=$(TOP_BUILD) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt)"
 
-.PHONY: synth-top top top-place top-cts top-grt top-route top-pictures top-figures
+.PHONY: synth-top top top-place top-cts top-grt top-route top-eco top-pictures top-figures
 
 synth-top:  $(TOP_STAMPS)/synth
 top-place:  $(TOP_STAMPS)/place
 top-cts:    $(TOP_STAMPS)/cts
 top-grt:    $(TOP_STAMPS)/grt
 top-route:  $(TOP_STAMPS)/route
+top-eco:    $(TOP_STAMPS)/eco
 top:        $(TOP_STAMPS)/gds
 
 # ===================================================================
@@ -76,7 +77,18 @@ $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
 	$(call staged,$@,$(TOP_RESULT)/5_1_grt.odb $(TOP_SETTINGS),\
 	  $(TOP_PNR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(TOP_STAMPS)/final: $(TOP_STAMPS)/route FORCE
+# Threshold swaps on the routed database, in place, ahead of the final
+# reports. The stamp hashes the changed database, so the swaps run once
+# for each new route.
+$(TOP_STAMPS)/eco: $(TOP_STAMPS)/route FORCE
+	$(call staged,$@,$(TOP_RESULT)/5_route.odb $(TOP_SETTINGS),\
+	  ECO_ODB=$(TOP_RESULT)/5_route.odb DONT_USE_FILE=$(CELLS_DIR)/dont_use.txt \
+	    SLOW_LIB_FILES="$(SYNTH_LIBS) $(TOP_CORE_VIEWS)/sce_core_slow.lib" \
+	    FAST_LIB_FILES="$(TOP_FAST_LIBS) $(TOP_CORE_VIEWS)/sce_core_fast.lib" \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(call pnr_run,flow/rognac_sce/eco.tcl,$(TOP_BUILD)/eco.log))
+
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/eco FORCE
 	$(call staged,$@,$(TOP_RESULT)/5_route.odb $(TOP_SETTINGS),\
 	  $(TOP_PNR) do-finish)
 

@@ -1,0 +1,246 @@
+# ===================================================================
+# eco.tcl  Timing fixes on the routed top
+# ===================================================================
+
+# Usage: ROUTER -exit eco.tcl with ECO_ODB (changed in place),
+# SLOW_LIB_FILES, FAST_LIB_FILES, DONT_USE_FILE and PLATFORM_DIR set,
+# run from the project root.
+#
+# Most changes are swaps between the R, L and SL flavours of one cell,
+# which share footprint and pins, so placement and wiring stand. Only
+# the few hold buffers at the end are placed and routed anew.
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_ODB)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# Functional mode as sign-off reads it, with scan_en held
+unset -nocomplain ::env(SCAN_EN_FREE)
+set ::clock_tree_built 1
+read_sdc constraints/rognac_sce_func.sdc
+set_propagated_clock [all_clocks]
+
+# ===================================================================
+# Margins, ps
+# ===================================================================
+
+set setup_margin 6
+set hold_margin  6
+set passes       8
+
+# ===================================================================
+# Cell flavours
+# ===================================================================
+
+set file [open $::env(DONT_USE_FILE)]
+set dont_use [split [string trim [read $file]] "\n"]
+close $file
+
+proc flavour {master} {
+  if {[regexp {_75t_(R|L|SL)$} $master -> vt]} { return $vt }
+  return ""
+}
+
+# Name of the same cell in another flavour, if it may be used
+proc twin {master vt} {
+  global dont_use
+  set name [regsub {_75t_(R|L|SL)$} $master "_75t_$vt"]
+  if {$name eq $master || $name in $dont_use} { return "" }
+  if {[get_lib_cells -quiet */$name] eq ""} { return "" }
+  return $name
+}
+
+set swaps 0
+proc swap {inst master} {
+  global swaps
+  set old [get_property $inst ref_name]
+  replace_cell $inst [lindex [get_lib_cells */$master] 0]
+  incr swaps
+  puts [format "eco: %-40s %-26s -> %s" [get_full_name $inst] $old $master]
+}
+
+# Data cells along a path, startpoint and clock network left out
+proc path_cells {path_end} {
+  set cells {}
+  set points [get_property $path_end points]
+  foreach point [lrange $points 1 end] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    set cell [get_lib_cells -of_objects $inst]
+    if {[get_property $cell is_sequential] || [get_property $inst is_macro]} continue
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc pin_slack {inst kind} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin $kind]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# ===================================================================
+# Setup at the slow corner
+# ===================================================================
+
+# Late paths take faster flavours, cell by cell from the start, as long
+# as every hold path through the cell keeps its margin.
+for {set pass 0} {$pass < $passes} {incr pass} {
+  set ends [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+              -group_path_count 500 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set before $swaps
+  foreach path_end $ends {
+    set endpoint [get_property $path_end endpoint]
+    foreach inst [path_cells $path_end] {
+      if {[get_property $endpoint slack_max] >= $setup_margin} break
+      set master [get_property $inst ref_name]
+      set faster [twin $master SL]
+      if {$faster eq "" || [flavour $master] eq "SL"} continue
+      swap $inst $faster
+      if {[pin_slack $inst slack_min] < $hold_margin} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        incr swaps -1
+        puts "eco: [get_full_name $inst] kept as $master for hold"
+      }
+    }
+  }
+  if {$swaps == $before} break
+}
+
+# ===================================================================
+# Hold at the fast corner
+# ===================================================================
+
+# Early paths take slower flavours where setup keeps its margin
+for {set pass 0} {$pass < $passes} {incr pass} {
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+              -group_path_count 500 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set before $swaps
+  foreach path_end $ends {
+    set endpoint [get_property $path_end endpoint]
+    foreach inst [path_cells $path_end] {
+      if {[get_property $endpoint slack_min] >= $hold_margin} break
+      set master [get_property $inst ref_name]
+      set slower [twin $master [dict get {SL R R L L ""} [flavour $master]]]
+      if {$slower eq ""} continue
+      swap $inst $slower
+      if {[pin_slack $inst slack_max] < $setup_margin} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        incr swaps -1
+        puts "eco: [get_full_name $inst] kept as $master for setup"
+      }
+    }
+  }
+  if {$swaps == $before} break
+}
+
+# ===================================================================
+# Slew at the slow corner
+# ===================================================================
+
+# A slow transition takes a faster driver
+set drivers {}
+sta::redirect_string_begin
+report_check_types -max_slew -violators -corner slow
+foreach line [split [sta::redirect_string_end] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    lappend drivers [get_cells -of_objects $driver]
+  }
+}
+foreach inst [lsort -unique $drivers] {
+  set master [get_property $inst ref_name]
+  set faster [twin $master SL]
+  if {$faster ne "" && [flavour $master] ne "SL"} {
+    swap $inst $faster
+  }
+}
+
+# ===================================================================
+# Hold buffers
+# ===================================================================
+
+# Ends that the swaps leave short of hold, such as port inputs whose
+# register is clocked late on its leaf, get delay buffers ahead of the
+# register. Only the new cells move, and only their nets route again.
+set short {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
+                    -group_path_count 100 -endpoint_path_count 1] {
+  lappend short [get_property $path_end endpoint]
+}
+
+if {[llength $short]} {
+  source [file join [file dirname [info script]] route.tcl]
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+
+  set fill_masters {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $name]} { lappend fill_masters $name }
+  }
+  set fill_masters [lsort -unique $fill_masters]
+  remove_fillers
+
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+
+  global_route -start_incremental
+  set buffers 0
+  foreach pin $short {
+    set name [get_full_name $pin]
+    for {set tries 0} {$tries < 3 && [get_property $pin slack_min] < $hold_margin} {incr tries} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set location [lmap value [[sta::sta_to_db_inst [$pin instance]] getLocation] { expr {double($value) / $dbu} }]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location $location \
+        -buffer_name eco_hold_$buffers -net_name eco_hold_net_$buffers
+      incr buffers
+      puts [format "eco: hold buffer eco_hold_%d before %s" [expr {$buffers - 1}] $name]
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 0
+  filler_placement $fill_masters
+  global_connect
+  check_placement
+  puts "eco: $buffers hold buffers"
+}
+
+# ===================================================================
+# Result
+# ===================================================================
+
+puts "eco: $swaps cells swapped"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $::env(ECO_ODB)
