@@ -11,4 +11,7 @@ gui::set_display_controls "*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical*" visible false
-save_image -width 1400 $::env(PICTURE_PNG)
+# A small copy serves the README
+set width 1400
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width $::env(PICTURE_PNG)
