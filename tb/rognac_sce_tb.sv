@@ -532,6 +532,21 @@ module rognac_sce_tb;
     end
   endtask
 
+  // Longest pause between input credits from start until only behind
+  // flits are left in the router
+  task automatic longest_credit_gap(int behind, longint start, output longint longest);
+    longint last_credit = start;
+    longest = 0;
+    while (u_router.send_queue.size() > behind) begin
+      @(posedge clk);
+      if (u_router.last_credit_cycle > last_credit) begin
+        if (u_router.last_credit_cycle - last_credit > longest)
+          longest = u_router.last_credit_cycle - last_credit;
+        last_credit = u_router.last_credit_cycle;
+      end
+    end
+  endtask
+
   // Shared start: resets, interrupts on, scales written
   task automatic bring_up(int shift_low = 22, int shift_high = 28);
     logic [31:0] value;
@@ -588,11 +603,21 @@ module rognac_sce_tb;
   // -----------------------------------------------------------------
   task automatic test_linebuf();
     descriptor_t desc = make_job(6'h3F, 1, 0, 8, 1, $urandom_range(15));
+    longint      longest_gap;
     bring_up(25, 28);
     load_weights(6'h3F, 0, 36);
     load_perm(6'h3F, 0);
     send_job(desc);
     send_rows(6'h3F, 10);
+
+    // Rows 4 to 9 stream in behind the job, each into the slot of the row
+    // in its last use. Every result frees one pixel, two flits, so the
+    // credits must keep pace with the 36-cycle results in every slot.
+    longest_credit_gap(0, u_router.cycle, longest_gap);
+    $display("BENCH longest gap between input credits with rows behind the job: %0d cycles",
+             longest_gap);
+    if (longest_gap > 48)
+      fail($sformatf("rows behind the job stalled for %0d cycles, over one result time", longest_gap));
     wait_quiet();
 
     // A second job must find its rows in the slots after the first
@@ -631,8 +656,7 @@ module rognac_sce_tb;
   task automatic test_dbuf();
     int     behind;
     longint load_start;
-    longint last_credit;
-    longint longest_gap = 0;
+    longint longest_gap;
 
     bring_up(25, 28);
     load_weights(6'h3F, 0, 36);
@@ -645,8 +669,7 @@ module rognac_sce_tb;
     // Pass k+1 loads into the other half and table halfway through pass k,
     // while rows 2 and 3 of cores 3 to 5 go into free slots behind it
     wait_results(0, 93);
-    load_start  = u_router.cycle;
-    last_credit = load_start;
+    load_start = u_router.cycle;
     load_weights(6'h07, 1, 36);
     load_perm(6'h07, 1);
     send_rows(6'h38, 2);
@@ -654,14 +677,7 @@ module rognac_sce_tb;
     send_job(make_job(6'h07, 1, 0, 3, 1, 9, 1, 1));
     send_rows(6'h07, 5);
     behind = u_router.send_queue.size() - behind;
-    while (u_router.send_queue.size() > behind) begin
-      @(posedge clk);
-      if (u_router.last_credit_cycle > last_credit) begin
-        if (u_router.last_credit_cycle - last_credit > longest_gap)
-          longest_gap = u_router.last_credit_cycle - last_credit;
-        last_credit = u_router.last_credit_cycle;
-      end
-    end
+    longest_credit_gap(behind, load_start, longest_gap);
     $display("BENCH longest gap between input credits after the load at cycle %0d: %0d cycles",
              load_start, longest_gap);
     if (longest_gap > 16) fail($sformatf("input stalled for %0d cycles during the weight load", longest_gap));
@@ -960,6 +976,21 @@ module rognac_sce_tb;
     small_job();
     wait_quiet();
     check_registers();
+
+    // rst_n halfway through a row while the next row streams into its
+    // slot. The fill state starts over, so a fresh job's rows must all be
+    // written and read again from slot 0.
+    send_job(make_job(6'h3F, 1, 0, 3, 1, 2));
+    send_rows(6'h3F, 6);
+    wait_results(0, model.results[0] + 62 + 31);
+    pulse_reset(1, 0, 8);
+    wait_cycles(12);
+    send_job(make_job(6'h3F, 1, 0, 2, 1, 6));
+    send_rows(6'h3F, 5);
+    send_job(make_job(6'h3F, 0, 0, 2, 2, 10));
+    send_rows(6'h3F, 2);
+    wait_quiet();
+    check_registers();
   endtask
 
   // -----------------------------------------------------------------
@@ -1029,7 +1060,7 @@ module rognac_sce_tb;
   endtask
 
   // -----------------------------------------------------------------
-  // 3x3 stride 2, then a 3-row job and irq after its last out-flit
+  // Stride 2 in 3x3 and 1x1, irq after the last out-flit
   // -----------------------------------------------------------------
   task automatic test_stride2();
     real per_result;
@@ -1058,6 +1089,28 @@ module rognac_sce_tb;
     if (irq_rise_cycle < 0) fail("irq never rose after the job");
     else if (irq_rise_cycle < job_end_cycle[0]) fail("irq rose before the last out-flit");
     else if (irq_rise_cycle > job_end_cycle[0] + 32) fail("irq rose more than 32 cycles after the last out-flit");
+    check_registers();
+
+    // 1x1 stride 2 with its odd rows complete before the job starts. The
+    // rows after them can only enter once the odd rows are released.
+    if (model.next_row[0] % NUM_SLOTS != 0) fail("bench: 1x1 stride-2 part expects slot 0 first");
+    send_rows(6'h01, 4);
+    send_job(make_job(6'h01, 0, 1, 4, 2, 5));
+    send_rows(6'h01, 3);
+    send_job(make_job(6'h01, 0, 0, 3, 1, 9));
+    send_rows(6'h01, 3);
+    wait_quiet();
+
+    // Again with each odd row sent only after the job has reached it
+    send_job(make_job(6'h01, 0, 1, 3, 2, 12));
+    for (int row = 0; row < 5; row++) begin
+      send_rows(6'h01, 1);
+      while (u_router.send_queue.size() != 0) @(posedge clk);
+      wait_cycles(row % 2 ? 40 : 160);
+    end
+    send_job(make_job(6'h01, 0, 0, 4, 1, 3));
+    send_rows(6'h01, 4);
+    wait_quiet();
     check_registers();
   endtask
 
