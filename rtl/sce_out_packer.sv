@@ -74,7 +74,13 @@ module sce_out_packer
           packet_data[32*position +: 32] = core_stored[position];
         end
       end
-      packet_data[32*slot +: 32] = bytes_word;
+      // A case per slot, because one reader sized 32*slot to two bits
+      case (slot)
+        2'd0:    packet_data[31:0]   = bytes_word;
+        2'd1:    packet_data[63:32]  = bytes_word;
+        2'd2:    packet_data[95:64]  = bytes_word;
+        default: packet_data[127:96] = bytes_word;
+      endcase
     end
   end
 
