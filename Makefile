@@ -20,7 +20,7 @@ staged = @$(STAMP) check $(1) $(2) || { $(3) && $(STAMP) write $(1) $(2); }
 .PHONY: all cells test ci handoff signoff clean FORCE
 FORCE:
 
-all: cells core core-views core-reports
+all: cells core core-views core-reports top top-figures top-pictures
 
 # ===================================================================
 # Approved cells
@@ -81,7 +81,7 @@ ci: cells
 	$(MAKE) test
 	signoff run signoff/sce_core.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-sce_core
 	signoff run signoff/rognac_sce.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci-rognac_sce
-	$(MAKE) core core-views core-reports top top-figures
+	$(MAKE) core core-views core-reports top top-figures top-pictures
 	$(PYTHON) scripts/check_flow.py
 	signoff run signoff/sce_core.toml --early $(CORE_PLACED) --out $(BUILD)/signoff/ci-sce_core.early
 	signoff run signoff/rognac_sce.toml --early $(TOP_PLACED) --out $(BUILD)/signoff/ci-rognac_sce.early
@@ -98,4 +98,4 @@ signoff: all
 	done
 
 clean:
-	rm -rf $(CELLS_DIR) $(CORE_BUILD)
+	rm -rf $(CELLS_DIR) $(CORE_BUILD) $(BUILD)/rognac_sce $(BUILD)/handoff

@@ -48,6 +48,10 @@ export CORE_AREA := $(shell tclsh $(FLOW_DIR)/outline.tcl core $(CORE_LEF))
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/place_cores.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/taps.tcl
+# The cores' rows carry the LVT tap, and the n-well check of the merged
+# GDS knows a tap only by the masters that this level places, so the top
+# uses the same tap
+export TOP_TAP_CELL        = TAPCELL_ASAP7_75t_L
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/route.tcl

@@ -12,7 +12,9 @@ read_lef $::env(CORE_LEF)
 read_def $::env(STAGE_DEF)
 
 # Supply nets hide the cells, so they are left out of the picture
-save_image -resolution 0.25 \
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(STAGE_PNG)

@@ -29,7 +29,7 @@ TOP_PNR = $(PNR_MAKE) DESIGN_CONFIG=$(FLOW_ROOT)/flow/rognac_sce/config.mk WORK_
   TOP_NETLIST=$(TOP_NETLIST) CORE_VIEWS=$(TOP_CORE_VIEWS) CORE_LEF=$(TOP_CORE_LEF) TOP_BUILD=$(TOP_BUILD) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELLS_DIR)/dont_use.txt)"
 
-.PHONY: synth-top top top-place top-cts top-grt top-route top-eco top-pictures top-figures
+.PHONY: synth-top top top-place top-cts top-grt top-route top-eco top-pictures top-figures readme-picture
 
 synth-top:  $(TOP_STAMPS)/synth
 top-place:  $(TOP_STAMPS)/place
@@ -104,6 +104,12 @@ $(TOP_STAMPS)/gds: $(TOP_STAMPS)/final FORCE
 TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
                    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                    $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# The README's picture, a small copy of the final stage
+readme-picture: top-pictures
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_PICTURE_LEFS)" \
+	  CORE_LEF=$(TOP_CORE_LEF) STAGE_DEF=$(TOP_STAGES)/6_final.def STAGE_PNG=doc/images/rognac_sce.png \
+	  PICTURE_RESOLUTION=0.8 $(PICTURE_TOOL) flow/rognac_sce/picture.tcl > $(TOP_STAGES)/readme.png.log 2>&1
 
 top-pictures:
 	mkdir -p $(TOP_STAGES)

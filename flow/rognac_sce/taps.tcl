@@ -15,7 +15,7 @@ cut_rows -halo_width_x $channel_halo -halo_width_y $row_halo -row_min_width 2.0
 # a tap at the centre of each, so no cell is further than 25 um from one.
 set block      [ord::get_db_block]
 set dbu        [$block getDefUnits]
-set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set tap_master [[ord::get_db] findMaster $::env(TOP_TAP_CELL)]
 set tap_width  [$tap_master getWidth]
 set tap_pitch  [expr {round(50.0 * $dbu)}]
 
