@@ -1308,6 +1308,11 @@ module rognac_sce_tb;
     if (rate < 0.95) fail($sformatf("broadcast stream ran at %0.3f flits per cycle", rate));
     send_job(make_job(6'h3E, 0, 0, 4, 1, 1));
     wait_quiet();
+
+    // Output rows past 16 carry the upper bits of the row field
+    send_job(make_job(6'h01, 0, 0, 20, 1, 2));
+    send_rows(6'h01, 20);
+    wait_quiet();
     check_registers();
   endtask
 
