@@ -16,14 +16,8 @@ CORE_VIEW_SDC := $(CORE_BUILD)/sdc/sce_core_views.sdc
 CORE_FUNC_SDC := constraints/sce_core_func.sdc
 CORE_SRAM_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
-# The lead's file list when present, else the package and the core units
-CORE_TOP_UNITS := rognac_sce sce_noc_rx sce_distrib sce_collect sce_noc_tx sce_axil_regs \
-                  sce_clock_div2 sce_requant_lane sce_out_packer sce_result_buffer
-ifneq ($(wildcard designs/sce_core.json),)
+# The core's RTL, in the order of its design description
 CORE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/sce_core.json"))["files"]))')
-else
-CORE_RTL := rtl/sce_pkg.sv $(filter-out rtl/sce_pkg.sv $(CORE_TOP_UNITS:%=rtl/%.sv),$(sort $(wildcard rtl/sce_*.sv)))
-endif
 
 CORE_SETTINGS := flow/sce_core/config.mk $(CORE_BUILD)/outline.mk $(CELLS_DIR)/dont_use.txt \
                  flow/common/parasitics.tcl
