@@ -40,10 +40,16 @@ The write queue's head select now takes the stored entry by the next
 read pointer and joins the incoming entry at one final multiplexer. The
 ``wr_valid`` to head-type path went from +73 to +161 ps of slack.
 
-3 Open
-======
+3 Mutants
+=========
 
-Three mutants survived the drawn set, within the bar (one in the odd-row
-discard of 1x1 stride-2 jobs, one in a slot release pointer bit, one in
-the release pointers' reset). Better tests for them are listed in the
-README until they land.
+The first passing run left three mutants alive, within the bar: one in
+the odd-row discard of 1x1 stride-2 jobs, one in a slot release pointer
+bit, and one in the release pointers' reset. The bench then gained rows
+streamed behind a 3x3 job with a bound on the pause between input
+credits (one freed pixel per 36-cycle result), 1x1 stride-2 jobs whose
+skipped rows arrive before and after the job reaches them, an ``rst_n``
+in a partly released row, and a 20-row job that checks result rows past
+16. The repeated whole run (still SIGNOFF PASS, same recorded figures)
+caught every drawn mutant, and coverage reached 100% of lines and
+branches.

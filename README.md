@@ -57,7 +57,6 @@ no logic was added to reach a size.
   both rows stand in `signoff/pending`.
 - The placed top missed the -35 ps placement aim by the flow's estimate
   (-55 ps) and was closed by the scripted ECO (runs/top-02-eco.rst).
-- Three mutants of the core survived within the bar (runs/core-03-signoff.rst).
 - The top's routed netlist is proved equal to its RTL in two steps
   through the netlist the layout started from, because a direct proof
   stayed undecided (tools/README.rst).
