@@ -152,3 +152,52 @@ named by their ``+test=`` argument.
      - minor
      - Six entries.
      - bench ``stream`` and the latency check
+
+2 Second Review
+===============
+
+A second reading of the plan raised the cases below. Each was checked on
+the design as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Test or run
+   * - 21
+     - The asynchronous assertion of ``axi_rst_n`` can fall just before
+       the ``clk_axi`` edge that writes a scale entry, so the address,
+       data and enable registers clear at different times while the
+       table is still clocked, and a running job can requantize with a
+       mixed entry. Strobes into ``clk`` share the hazard.
+     - serious
+     - Open. The assertion is still asynchronous. Synchronizing it to
+       ``clk`` and blocking table writes and strobes before the AXI
+       registers clear is the planned fix.
+     - none yet (zero-delay simulation cannot show it)
+   * - 22
+     - The top's IR analysis sees no current for the six cores.
+     - serious
+     - Handled. The top's analysis counts each core at its own sign-off
+       power (102.3 mW, SRAM power of the specification included).
+     - sign-off ``power`` of the top (640 mW)
+   * - 23
+     - Result flits carry no identity, and a header per result breaks
+       the stated 1x1 rate.
+     - serious
+     - Handled. Each out packet is a head flit (core, mode, group, row,
+       first pixel, count, row and job end) and a data flit. The
+       specification states two thirds of the core rate at 1x1 in INT8
+       mode and one result every two cycles in INT32 mode.
+     - bench ``pointwise`` (1.002 and 0.500 results per cycle)
+   * - 24
+     - Partial flits stay open whenever the output group changes.
+     - minor
+     - Handled. The loop order is row, group, pixel, and a partial flit
+       is sent at the end of each group's row, so one open flit per core
+       suffices.
+     - bench ``stride2`` (3-row job), ``workload``

@@ -46,7 +46,18 @@ The design is smaller than planned because the core needs fewer cells
 than estimated (29,088 synthesized, 36,815 after scan, tree and repair);
 no logic was added to reach a size.
 
+## RTL freeze
+
+The RTL is frozen at commit 6783f9a (rtl/). A later change needs a reason
+from a report, a review or a failing test, written in its commit message.
+The routed outlines are 147.744 x 178.470 um for the core (26,291 um2,
+57.8% utilization) and 470.88 x 409.05 um for the top (192,610 um2).
+
 ## Open items
+
+- An asynchronous assertion of `axi_rst_n` just before a scale-table
+  write can store a mixed entry while jobs run (doc/design_review.rst,
+  case 21). It is not fixed.
 
 - Top static IR drop: 5.88% on VDD and 5.28% on VSS against 1.5%. Four
   grid variants were tried (runs/top-03-ir.rst); each denser grid broke
