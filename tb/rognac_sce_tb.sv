@@ -772,6 +772,11 @@ module rognac_sce_tb;
     held = u_router.credits;
     $display("BENCH input queue holds row 4 with %0d credits left", held);
 
+    // Row 4 waits at the head of core 0's write queue. Its 12 data flits
+    // fill the 6 write credits and the decode stage, and 5 stay in the
+    // input queue, so 8 credits came back for the 13 flits sent.
+    if (held != 3) fail($sformatf("%0d input credits left with row 4 held, expected 3", held));
+
     pulse_reset(0, 1, 8);
     wait_cycles(40);
     if (u_router.credits != held)
@@ -1142,8 +1147,10 @@ module rognac_sce_tb;
     for (int ch = 0; ch < NUM_CHANNELS; ch += 9) begin
       reg_write(REG_SCALE + 4 * ch, 32'hFFFF_FFFF);
       reg_check(REG_SCALE + 4 * ch);
-      reg_write(REG_SCALE + 4 * ch, $urandom, 4'(1 << (ch % 3)));
+      reg_write(REG_SCALE + 4 * ch, $urandom, 4'(1 << ((ch / 9) % 3)));
       reg_check(REG_SCALE + 4 * ch + 1);
+      reg_write(REG_SCALE + 4 * ch, $urandom, 4'b0011);
+      reg_check(REG_SCALE + 4 * ch);
       reg_write(REG_SCALE + 4 * ch, $urandom, 4'b1000);
       reg_check(REG_SCALE + 4 * ch);
     end
@@ -1207,6 +1214,19 @@ module rognac_sce_tb;
         reg_check(REG_ERROR);
       end
     end
+
+    // A JOB head without tail opens no packet, so the flit after it is
+    // stray and must not reach core 1 as a second descriptor
+    u_router.push(1, 0, job_flit(make_job(6'h02, 0, 0, 0, 1, 0)));
+    u_router.push(0, 1, random_flit());
+    model.error_flags[ERROR_DESCRIPTOR] = 1;
+    model.error_flags[ERROR_PACKET]     = 1;
+    while (u_router.send_queue.size() != 0) @(posedge clk);
+    wait_cycles(24);
+    reg_check(REG_ERROR);
+    reg_write(REG_ERROR, 32'h3);
+    reg_check(REG_ERROR);
+
     send_job(make_job(6'h3F, 1, 0, 1, 1, 4));
     send_rows(6'h3F, 3);
     wait_quiet();
