@@ -71,6 +71,14 @@ The routed outlines are 147.744 x 178.470 um for the core (26,291 um2,
 - The top's routed netlist is proved equal to its RTL in two steps
   through the netlist the layout started from, because a direct proof
   stayed undecided (tools/README.rst).
+- Four top-level mutants survive within the bar (26 of 30 caught): the
+  per-core credit reset of core 4, a SCALE byte strobe of channel 25, a
+  permutation index bit and the collector's side buffer reset. The
+  checks written for the first two cover other cores and channels and
+  have not yet been seen to fail.
+- Flat timing across the hierarchy reads +4.9 ps setup and +13.2 ps hold,
+  but the own check fails because two loaded full-adder carry outputs
+  have no parasitics in the flow's SPEF.
 - The SRAM macros have typical-only timing views, so paths through them
   are estimates, and their power is the placeholder figure plus the
   specification's per-macro power.
