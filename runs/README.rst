@@ -21,7 +21,7 @@ c02     sce_core  171601c     sign-off  +46.5 S        0 S         +12.6 S      
 c03     sce_core  636651f     sign-off  +57.8 S        0 S         +12.0 S      0      none         5,965 / 26,291
 t01     top       2350de4     route     -9.2 S         -32.9 S     -1.8 S       0      986 tracks   8,456 / 105,310
 t02     top       ff31074     eco       +11.9 S        0 S         +4.5 S       0      none         8,424 / 105,310
-t03     top       ff31074     sign-off  +11.9 S        0 S         +4.5 S       0      none         8,424 / 105,310
+t03     top       6783f9a     sign-off  +11.9 S        0 S         +4.5 S       0      none         8,424 / 105,310
 ======  ========  ==========  ========  =============  ==========  ===========  =====  ===========  ==========================
 
 The records are:
@@ -31,7 +31,7 @@ The records are:
 * c03: ``core-03-signoff.rst`` (SIGNOFF PASS)
 * t01: ``top-01-first-route.rst``
 * t02: ``top-02-eco.rst``
-* t03: ``top-03-ir.rst``
+* t03: ``top-03-ir.rst`` (whole run: 24 pass, drc, ir open)
 
 ``signoff.csv`` holds the figures that the sign-off command recorded
 for each level, and ``excerpts/`` the verdict lines of each whole run.

@@ -3,8 +3,23 @@
 .. ===================================================================
 
 =====================================
-Top Run 03: IR Drop
+Top Run 03: Sign-off and IR Drop
 =====================================
+
+0 Whole Run
+===========
+
+The whole sign-off run of the top (flow of commit ff31074 with the LVT
+taps and the packer fix, RTL of 6783f9a) passed 24 checks and failed
+drc, mutants, power and levels, with ir open. The drc failures are the
+grid's M6-to-M9 via stacks: 879 markers of M7.W.2 (M7 pads wider than
+0.64 um) and 9,109 of V6.S.1-2-3 (V6 cuts 34 nm apart). Power and levels
+failed because a repeated core run had emptied the core's report folder
+while the top run read it; a separate run of both passed. Mutants caught
+25 of 30 on the bench of that time; the bench of commit e02b809 catches
+26 of 30 and passes the bar. The LVS well check had failed on the run
+before, because the cores' rows carry the LVT tap and the top placed the
+RVT one (3,498 wells read as untied); the top now places the LVT tap.
 
 1 Result
 ========

@@ -18,9 +18,12 @@ from the routed top of run t03.
 
 **The core partition `sce_core` is signed off (SIGNOFF PASS). The top
 `rognac_sce` is not signed off:** its static IR drop is 5.88% against its
-1.5% share, and that item is open in `signoff/pending`. Hand-off views
-are built from the best routed top, which meets timing in every mode and
-corner.
+1.5% share, and its power grid's M6-to-M9 via stacks break two DRC rules
+(M7.W.2 and V6.S.1-2-3). Both items are open in `signoff/pending`. The
+whole top run passed 24 checks, among them setup, hold, clocks,
+electrical, LVS, routing, equivalence, gate-level simulation, bench and
+coverage (runs/excerpts/rognac_sce-signoff.txt). Hand-off views are
+built from this best routed top.
 
 The targets of the specification against the measured results are given
 below. Figures marked with a run come from the sign-off command unless
@@ -32,6 +35,7 @@ RTL and flow), the top's from run t03 (commit ff31074 flow).
 | Setup, every mode and corner | >= 0 | +57.8 ps | +11.9 ps | sign-off `slack` |
 | Hold, every mode and corner | >= 0 | +12.0 ps | +4.5 ps | sign-off `slack` |
 | Static IR drop per rail | 1.5% per level | 0.85% | **5.88% (open)** | sign-off `ir` |
+| DRC | no marker beyond a stock block's | pass | **M7.W.2, V6.S.1-2-3 in the grid (open)** | sign-off `drc` |
 | Every instance on the approved list | 0 off the list | 0 | 0 | scripts/check_cells.py |
 | SLVT share of standard cells | <= 35% | 14.8% | 13.0% | scripts/check_cells.py |
 | Throughput, workload run | >= 30.4 MACs/cycle | 31.99 | 31.99 | bench `FIGURE macs_per_cycle` |
@@ -54,6 +58,11 @@ The routed outlines are 147.744 x 178.470 um for the core (26,291 um2,
 57.8% utilization) and 470.88 x 409.05 um for the top (192,610 um2).
 
 ## Open items
+
+- Top DRC: the top grid's M6-to-M9 via stacks land M7 pads wider than
+  0.64 um (879 markers of M7.W.2) and V6 cuts 34 nm apart (9,109 markers
+  of V6.S.1-2-3). A wider V6 cut pitch and 0.544 um M7 straps under the
+  M8 straps are the fix; it has not been run.
 
 - An asynchronous assertion of `axi_rst_n` just before a scale-table
   write can store a mixed entry while jobs run (doc/design_review.rst,
