@@ -79,3 +79,13 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min    = 30.4
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Six frozen core outlines in two rows of three, channels of at most
+# 12 um, the 36 um north band and 2.16 um edge margins, rounded up
+[[goal]]
+figure = "die_area_um2"
+max    = 193000

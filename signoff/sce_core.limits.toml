@@ -40,3 +40,13 @@ uncertainty_ns = [0.008, 0.021]
 [[goal]]
 figure = "bench_macs_per_cycle"
 min    = 30.4
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# Core outline at 56% utilization, standard cells and macros of the
+# frozen core (about 15,100 um2) over the core area, rounded up
+[[goal]]
+figure = "die_area_um2"
+max    = 27000
