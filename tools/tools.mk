@@ -42,4 +42,8 @@ pnr_run = $(PNR_TOOL) -threads $(FLOW_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 PICTURE_TOOL = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# The router's own session picks another port budget reference than
+# sign-off's, so the final timing report runs in OpenROAD
+FINAL_TIMING_TOOL = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
 include tools/equiv.mk
