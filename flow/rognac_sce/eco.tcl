@@ -92,6 +92,23 @@ proc pin_slack {inst kind} {
 }
 
 # ===================================================================
+# Core clock branches
+# ===================================================================
+
+# The cores' registers are brought to the band's mean arrival at the
+# slow corner on the extracted layout, ahead of the data path swaps.
+source [file join [file dirname [info script]] core_clock.tcl]
+proc view_library {libraries name} {
+  foreach library $libraries {
+    if {[file tail $library] eq $name} { return $library }
+  }
+  error "eco.tcl: no $name among the libraries"
+}
+core_clock::balance slow fast \
+  [core_clock::view_latency [view_library $::env(SLOW_LIB_FILES) sce_core_slow.lib]] \
+  [core_clock::view_latency [view_library $::env(FAST_LIB_FILES) sce_core_fast.lib]] swap
+
+# ===================================================================
 # Setup at the slow corner
 # ===================================================================
 

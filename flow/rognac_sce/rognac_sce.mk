@@ -171,3 +171,16 @@ top-figures:
 	    $(call pnr_run,flow/rognac_sce/stage_figures.tcl,$(TOP_STAGES)/$$stage.fast.figures) || exit 1; \
 	  cat $(TOP_STAGES)/$$stage.slow.figures $(TOP_STAGES)/$$stage.fast.figures > $(TOP_STAGES)/$$stage.figures; \
 	done
+	STAGE_ODB=$(TOP_RESULT)/6_final.odb STAGE_DEF=$(TOP_STAGES)/6_final.def \
+	  $(call pnr_run,flow/rognac_sce/write_def.tcl,$(TOP_STAGES)/6_final.def.log)
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_PICTURE_LEFS)" \
+	  CORE_LEF=$(TOP_CORE_LEF) STAGE_DEF=$(TOP_STAGES)/6_final.def CORNER=slow \
+	  LIB_FILES="$(SYNTH_LIBS) $(TOP_CORE_VIEWS)/sce_core_slow.lib" STAGE_SPEF=$(TOP_STAGES)/6_final.slow.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(FINAL_TIMING_TOOL) flow/rognac_sce/final_timing.tcl > $(TOP_STAGES)/6_final.slow.figures 2>&1
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_PICTURE_LEFS)" \
+	  CORE_LEF=$(TOP_CORE_LEF) STAGE_DEF=$(TOP_STAGES)/6_final.def CORNER=fast \
+	  LIB_FILES="$(TOP_FAST_LIBS) $(TOP_CORE_VIEWS)/sce_core_fast.lib" STAGE_SPEF=$(TOP_STAGES)/6_final.fast.spef \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(FINAL_TIMING_TOOL) flow/rognac_sce/final_timing.tcl > $(TOP_STAGES)/6_final.fast.figures 2>&1
+	cat $(TOP_STAGES)/6_final.slow.figures $(TOP_STAGES)/6_final.fast.figures > $(TOP_STAGES)/6_final.figures

@@ -19,16 +19,25 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(STAGE_ODB)
 
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+  read_spef $::env(STAGE_SPEF)
+} elseif {$::env(EXTRACT)} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# The port budgets count from the register nearest the mean clock
+# arrival, which is picked as the constraints are read, so they are read
+# once the parasitics stand
 set ::clock_tree_built $::env(PROPAGATED)
 read_sdc constraints/rognac_sce_func.sdc
 if {$::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
-if {$::env(EXTRACT)} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-} else {
-  set_wire_rc -clock -layer M5
+if {!$::env(EXTRACT)} {
   estimate_parasitics -placement
 }
 

@@ -1,0 +1,179 @@
+# ===================================================================
+# core_clock.tcl  Core clock branches balanced against the band
+# ===================================================================
+
+# The tree builder hangs the six cores on the first levels of the clock
+# tree and balances them against the band's registers by the clock tree
+# paths in the core's timing view. On the routed top the cores'
+# registers (pin arrival plus the core's own mean latency) came 10 ps
+# later at the slow corner than the band's on average, and the lower
+# row 20 ps later, so the mean that the port budgets count from moved
+# when the cores were timed flat. The buffers that clock cores alone
+# take faster flavours, leaf first, until each core's mean meets the
+# band's. The swaps keep footprint and pins, so the routing stands.
+
+namespace eval core_clock {
+  variable master_name sce_core
+  variable tolerance   2.0
+}
+
+# ===================================================================
+# Measures
+# ===================================================================
+
+proc core_clock::core_pins {} {
+  variable master_name
+  set found {}
+  foreach inst [get_cells -hierarchical -filter "ref_name == $master_name"] {
+    lappend found [get_pins [get_full_name $inst]/clk]
+  }
+  return [lsort -command {apply {{a b} {
+    string compare [get_full_name $a] [get_full_name $b]}}} $found]
+}
+
+# Clock arrival at a pin, midway between early and late, in ps
+proc core_clock::arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first "(clk ^) r " $text]
+  if {$at < 0} {
+    error "core_clock: no rising clk arrival at [get_full_name $pin]"
+  }
+  scan [string range $text [expr {$at + 10}] end] %f:%f early late
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The core's own mean register latency from its view: the midpoint of
+# the shortest and longest clock tree path at the smallest input slew
+proc core_clock::view_latency {library} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)}]
+    if {![regexp $pattern $text -> first]} {
+      error "core_clock: no $type in $library"
+    }
+    lappend values $first
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc core_clock::band_mean {corner} {
+  set times [dict values [dict get [::clock_arrival::sinks clk] $corner]]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc core_clock::core_means {corner latency} {
+  set means {}
+  foreach pin [core_pins] {
+    dict set means [get_full_name [get_cells -of_objects $pin]] [expr {[arrival $pin $corner] + $latency}]
+  }
+  return $means
+}
+
+proc core_clock::report {label corner band means} {
+  set line [format "core_clock: %-8s %-5s band %.1f" $label $corner $band]
+  dict for {name time} $means {
+    regexp {gen_core\[(\d+)\]} $name -> index
+    append line [format "  core%s %.1f" $index $time]
+  }
+  puts $line
+}
+
+# ===================================================================
+# Branches
+# ===================================================================
+
+# Buffers of the clock network that reach cores and no band register,
+# each with the cores below it, from the core pins upward
+proc core_clock::branch_buffers {} {
+  set below {}
+  foreach pin [core_pins] {
+    set core [get_full_name [get_cells -of_objects $pin]]
+    set net [get_nets -of_objects $pin]
+    while {$net ne ""} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} break
+      set inst [get_cells -of_objects $driver]
+      dict lappend below [get_full_name $inst] $core
+      set net [get_nets -quiet -of_objects [get_pins [get_full_name $inst]/A]]
+    }
+  }
+
+  # A buffer serves the cores alone when each of its loads is a core pin
+  # or such a buffer; one that also feeds the band stays as it is
+  set branch {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name cores} $below {
+      if {[dict exists $branch $name]} continue
+      set exclusive 1
+      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+        set load_inst [get_cells -of_objects $load]
+        if {[get_property $load_inst ref_name] eq "sce_core"} continue
+        if {![dict exists $branch [get_full_name $load_inst]]} { set exclusive 0 }
+      }
+      if {$exclusive} {
+        dict set branch $name [lsort -unique $cores]
+        set changed 1
+      }
+    }
+  }
+  return $branch
+}
+
+# ===================================================================
+# Balance
+# ===================================================================
+
+# One flavour step faster, R to L to SL, for the buffer nearest the
+# cores among those whose cores all lie later than the band's mean by
+# more than the tolerance; undone where a core falls below the band.
+proc core_clock::balance {slow fast slow_latency fast_latency swap_proc} {
+  variable tolerance
+  set band [band_mean $slow]
+  set means [core_means $slow $slow_latency]
+  report tree $slow $band $means
+  report tree $fast [band_mean $fast] [core_means $fast $fast_latency]
+
+  set branch [branch_buffers]
+  set order [lsort -command {apply {{a b} {
+    expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} [lmap {name cores} $branch { list $name $cores }]]
+  set swaps 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach entry $order {
+      lassign $entry name cores
+      set late 1
+      foreach core $cores {
+        if {[dict get $means $core] - $band <= $tolerance} { set late 0 }
+      }
+      if {!$late} continue
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      set faster [dict get {R L L SL SL ""} [regsub {^.*_75t_} $master ""]]
+      if {$faster eq ""} continue
+      set faster_master [regsub {_75t_(R|L|SL)$} $master "_75t_$faster"]
+      $swap_proc $inst $faster_master
+      set now [core_means $slow $slow_latency]
+      set under 0
+      foreach core $cores {
+        if {[dict get $now $core] < $band - $tolerance} { set under 1 }
+      }
+      if {$under} {
+        $swap_proc $inst $master
+        continue
+      }
+      set means $now
+      incr swaps
+      set changed 1
+    }
+  }
+  report balanced $slow $band $means
+  report balanced $fast [band_mean $fast] [core_means $fast $fast_latency]
+  puts "core_clock: $swaps clock buffer swaps"
+}
