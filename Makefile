@@ -97,11 +97,17 @@ ci: cells
 # Each level adds its name to SIGNOFF_LEVELS; the core goes first, since
 # the top reads its views
 SIGNOFF_LEVELS ?=
+SIGNOFF_JOBS   ?= 6
 
+# Sign-off of each level, then the project's own checks, which must all
+# pass too: the flow's routed results and the targets that sign-off does
+# not measure (flat timing, scan shift, four-state reset, latency, cells)
 signoff: all
 	set -e; for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level; \
+	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level; \
 	done
+	$(PYTHON) scripts/check_flow.py --strict
+	$(PYTHON) scripts/check_targets.py
 
 clean:
 	rm -rf $(CELLS_DIR) $(CORE_BUILD) $(BUILD)/rognac_sce $(BUILD)/handoff

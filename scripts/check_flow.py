@@ -79,6 +79,7 @@ def main():
     parser.add_argument("levels", nargs="*", default=list(LEVELS))
     parser.add_argument("--root", default=".")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--strict", action="store_true", help="a pending row does not excuse a miss")
     arguments = parser.parse_args()
 
     root = Path(arguments.root)
@@ -116,7 +117,7 @@ def main():
             if good:
                 verdict = "PASS"
                 passed += 1
-            elif key in listed:
+            elif key in listed and not arguments.strict:
                 verdict = "OPEN"
                 passed += 1
             else:

@@ -141,6 +141,10 @@ def reset_rtl():
     return [os.path.join(ROOT, "scripts/reset_xcheck.sh"), "rtl"], {}, r"^XCHECK (PASS|FAIL) rtl"
 
 
+def latency():
+    return [os.path.join(ROOT, "scripts/latency_check.sh")], {}, r"^LATENCY (PASS|FAIL)"
+
+
 def reset_netlist(top_key, core_key, name):
     def target():
         top, core = need(top_key, core_key)
@@ -173,7 +177,7 @@ def current_spef(spef, netlist, key):
     raise Missing("no %s newer than %s" % (key.lower(), netlist))
 
 
-def flat(corner):
+def flat(mode, corner):
     def target():
         key = corner.upper()
         top, core, top_spef, core_spef = need("TOP_NETLIST", "CORE_NETLIST", "TOP_SPEF_" + key, "CORE_SPEF_" + key)
@@ -181,7 +185,7 @@ def flat(corner):
         # earlier layout, so the flow's own SPEF is taken instead
         top_spef = current_spef(top_spef, top, "TOP_SPEF_" + key)
         core_spef = current_spef(core_spef, core, "CORE_SPEF_" + key)
-        sdc = [os.path.join(ROOT, "constraints/rognac_sce_func.sdc")]
+        sdc = [os.path.join(ROOT, "constraints/rognac_sce_%s.sdc" % mode)]
         environment = {
             "FLAT_CORNER": corner,
             "FLAT_TOP_NETLIST": top,
@@ -189,9 +193,9 @@ def flat(corner):
             "FLAT_TOP_SPEF_" + key: top_spef,
             "FLAT_BLOCK_SPEF_" + key: core_spef,
             "FLAT_SDC": " ".join(sdc),
-            "FLAT_REPORT": os.path.join(ROOT, "build/checks/flat_timing_%s.txt" % corner),
+            "FLAT_REPORT": os.path.join(ROOT, "build/checks/flat_timing_%s_%s.txt" % (mode, corner)),
         }
-        log = os.path.join(ROOT, "build/checks/flat_timing_%s.log" % corner)
+        log = os.path.join(ROOT, "build/checks/flat_timing_%s_%s.log" % (mode, corner))
         command = [os.path.join(ROOT, "tools/run_router.sh"), os.path.join(ROOT, "scripts/flat_timing.tcl"), log]
         return command, environment, r"^FLAT (PASS|FAIL) %s" % corner, log
     return target
@@ -210,13 +214,16 @@ def cells(level, key):
 TARGETS = [
     ("scan_shift_sce_core",    scan_core),
     ("scan_shift_rognac_sce",  scan_top),
+    ("latency",                latency),
     ("reset_xcheck_rtl",       reset_rtl),
     ("reset_xcheck_synth",     reset_netlist("TOP_SYNTH", "CORE_SYNTH", "synth")),
     ("reset_xcheck_layout",    reset_netlist("TOP_NETLIST", "CORE_NETLIST", "layout")),
     ("floorplan_sce_core",     floorplan("sce_core", "CORE_DEF")),
     ("floorplan_rognac_sce",   floorplan("rognac_sce", "TOP_DEF", ("CORE_LEF",))),
-    ("flat_setup_slow",        flat("slow")),
-    ("flat_hold_fast",         flat("fast")),
+    ("flat_func_slow",         flat("func", "slow")),
+    ("flat_func_fast",         flat("func", "fast")),
+    ("flat_shift_slow",        flat("shift", "slow")),
+    ("flat_shift_fast",        flat("shift", "fast")),
     ("cells_sce_core",         cells("sce_core", "CORE_NETLIST")),
     ("cells_rognac_sce",       cells("rognac_sce", "TOP_NETLIST")),
 ]
@@ -232,8 +239,9 @@ def summary(name, text):
         "scan": r"^SCAN (PASS|FAIL) \w+:.*",
         "reset": r"^XCHECK (FAIL \d+ of|PASS \d+).*",
         "floorplan": r"^FAIL .*|^FLOORPLAN .*",
-        "flat": r"^FLAT \w+ +%s +(worst|across blocks) .*" % ("setup" if "setup" in name else "hold"),
+        "flat": r"^FLAT \w+ +(setup|hold) +(worst|across blocks) .*",
         "cells": r"^slvt cells .*|^not approved .*",
+        "latency": r"^LATENCY .*",
     }
     pattern = patterns[name.split("_")[0]]
     found = [match.group(0) for match in re.finditer(pattern, text, re.M)]

@@ -32,10 +32,8 @@ file mkdir [file dirname $report_file]
 
 if {$corner eq "slow"} {
   set lib_corner SS
-  set judged     max
 } elseif {$corner eq "fast"} {
   set lib_corner FF
-  set judged     min
 } else {
   puts "FLAT FAIL: corner $corner is neither slow nor fast"
   exit 1
@@ -149,11 +147,8 @@ foreach min_max {max min} check {setup hold} {
   set slack [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
   set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
   set line [format "FLAT %-4s %-5s worst %9.1f ps  total %11.1f ps" $corner $check $slack $tns]
-  if {$min_max eq $judged} {
-    append line "  judged"
-    if {$slack < 0} {
-      set passed 0
-    }
+  if {$slack < 0} {
+    set passed 0
   }
   puts $line
   puts $output $line
@@ -181,6 +176,53 @@ foreach min_max {max min} check {setup hold} {
     set line [format "FLAT %-4s %-5s across blocks %9.1f ps  from %s to %s" $corner $check $slack \
       [get_full_name [[$path startpoint] pin]] [get_full_name [[$path endpoint] pin]]]
   }
+  puts $line
+  puts $output $line
+}
+
+# -------------------------------------------------------------------
+# Clock arrival
+# -------------------------------------------------------------------
+
+# Register clock pins by level, midway between early and late, as the
+# port budgets count them. The SRAMs are no sinks of the tree.
+set arrival_groups {}
+
+set port_registers {}
+set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+foreach pin [get_fanout -from $data_inputs -endpoints_only] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+  set cell [get_cells -quiet -of_objects $pin]
+  if {$cell ne ""} {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+
+foreach clock {clk clk_axi} {
+  if {[get_clocks -quiet $clock] eq ""} continue
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    dict for {pin time} $pins {
+      set name [get_full_name $pin]
+      set level top
+      if {[regexp {^gen_core\[(\d+)\]\.u_core/} $name -> index]} {
+        set level core$index
+      }
+      dict lappend arrival_groups "$clock $level" $time
+      dict lappend arrival_groups "$clock all" $time
+      set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+      if {[dict exists $port_registers $instance]} {
+        dict lappend arrival_groups "$clock port" $time
+      }
+    }
+  }
+}
+dict for {group times} $arrival_groups {
+  set sorted [lsort -real $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set line [format "FLAT %-4s clock %-14s registers %6d  min %6.1f  mean %6.1f  max %6.1f ps" \
+    $corner $group [llength $times] [lindex $sorted 0] $mean [lindex $sorted end]]
   puts $line
   puts $output $line
 }
