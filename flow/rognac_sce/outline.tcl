@@ -10,10 +10,11 @@
 # Columns start on a 0.432 um grid, the least common multiple of the site
 # (0.054 um) and the M5 pitch (0.048 um), so that the cores' M5 pins land
 # on the top's tracks. Rows start on the 0.27 um row grid. Channels are
-# the widest that these grids allow within 12 um. For a 147.744 x 178.47
-# um core this gives 2.16 + 3 * 147.744 + 2 * 11.664 + 2.16 = 470.88 um
-# across and 2.16 + 2 * 178.47 + 11.88 + 35.91 + 2.16 = 409.05 um up. The band along the north edge holds the top
-# logic and all its horizontal wiring except the lower row's.
+# the widest that these grids allow within 12 um. For the 147.312 x
+# 178.47 um core this gives 2.16 + 3 * 147.312 + 2 * 11.664 + 2.16 =
+# 469.584 um across and 2.16 + 2 * 178.47 + 11.88 + 35.91 + 2.16 =
+# 409.05 um up. The band along the north edge holds the top logic and
+# all its horizontal wiring except the lower row's.
 #
 # Run as a script, it prints DIE_AREA or CORE_AREA for the make flow:
 #   tclsh outline.tcl die|core CORE.lef
