@@ -45,11 +45,11 @@ set_output_delay {*}$outside -min 0    [all_outputs]
 # Asynchronous resets
 # ===================================================================
 
-# rst_n enters a two-stage synchronizer and axi_rst_n clears the AXI
-# registers at once, so neither is timed against a clock. Each is held to
-# half the shift period from its pin to every register it reaches.
+# rst_n and axi_rst_n each enter a two-stage synchronizer on clk, so
+# neither is timed against a clock. Each is held to half the shift period
+# from its pin to the first stage.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_n axi_rst_n}]
 
-# Both resets are released through synchronizers, so their pins carry no
-# hold check.
+# Both resets pass synchronizers in both directions, so their pins carry
+# no hold check.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

@@ -56,6 +56,7 @@ module rognac_sce
   // =================================================================
 
   logic rst_sync_n;
+  logic axi_block;
   logic axi_rst_sync_n;
   logic clk_axi;
   logic phase;
@@ -70,6 +71,7 @@ module rognac_sce
     .clk       (clk),
     .rst_in_n  (axi_rst_n),
     .test_mode (test_mode),
+    .block_out (axi_block),
     .rst_out_n (axi_rst_sync_n)
   );
 
@@ -249,6 +251,7 @@ module rognac_sce
     .phase         (phase),
     .clk_axi       (clk_axi),
     .axi_rst_n     (axi_rst_sync_n),
+    .axi_block     (axi_block),
     .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

@@ -11,6 +11,7 @@ module sce_axil_regs
 
   input  logic                      clk_axi,
   input  logic                      axi_rst_n,
+  input  logic                      axi_block,
   input  logic                      scan_en,
 
   // Address bits [1:0], wdata[31:22] and wstrb[3] select nothing in the map
@@ -68,12 +69,14 @@ module sce_axil_regs
   logic       write_accept;
   logic [9:0] write_word;
 
-  assign write_accept = s_axi_awready;
+  // The valids qualify the write, since a master in reset can drop them
+  // while awready is still high in the cycles before the AXI reset acts
+  assign write_accept = s_axi_awready & s_axi_awvalid & s_axi_wvalid & ~axi_block;
   assign write_word   = s_axi_awaddr[11:2];
   assign s_axi_wready = s_axi_awready;
   assign s_axi_bresp  = 2'b00;
 
-  // One quiet edge after reset keeps the first accepted request at or after the third clk_axi edge
+  // One quiet clk_axi edge after reset before the first request is taken
   always_ff @(posedge clk_axi or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       slave_enable  <= 1'b0;
@@ -177,26 +180,39 @@ module sce_axil_regs
 
   logic [NUM_CORES-1:0]       irq_status;
   logic [2:0]                 error;
+  logic [2:0]                 error_event;
+  logic [NUM_CORES-1:0]       job_done_q;
+  logic [2:0]                 error_event_q;
+  logic [NUM_CORES-1:0]       job_busy_q;
   logic [NUM_CORES-1:0]       draining;
   logic [NUM_CORES-1:0][15:0] job_count;
   logic                       reset_armed;
   logic [NUM_CORES-1:0]       clear_status;
   logic [2:0]                 clear_error;
 
-  // Strobes from clk_axi last two clk cycles, so they act only on the cycle that ends a clk_axi period
-  assign clear_status = phase ? irq_clear : '0;
-  assign clear_error  = phase ? error_clear : '0;
+  assign error_event = {overflow, packet_error, |job_error};
+
+  // A clear strobe holds for two clk cycles from the write edge and acts in the first, where
+  // phase is low. Bits set at the write edge itself are spared, so no later event is lost.
+  assign clear_status = phase ? '0 : irq_clear & ~job_done_q;
+  assign clear_error  = phase ? '0 : error_clear & ~error_event_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      irq_status <= '0;
-      error      <= '0;
-      draining   <= '0;
-      job_count  <= '0;
+      irq_status    <= '0;
+      error         <= '0;
+      job_done_q    <= '0;
+      error_event_q <= '0;
+      job_busy_q    <= '0;
+      draining      <= '0;
+      job_count     <= '0;
     end else begin
-      irq_status <= (irq_status & ~clear_status) | job_done;
-      error      <= (error & ~clear_error) | {overflow, packet_error, |job_error};
-      draining   <= (draining & ~job_done) | core_done;
+      irq_status    <= (irq_status & ~clear_status) | job_done;
+      error         <= (error & ~clear_error) | error_event;
+      job_done_q    <= job_done;
+      error_event_q <= error_event;
+      job_busy_q    <= job_busy;
+      draining      <= (draining & ~job_done) | core_done;
       for (int core = 0; core < NUM_CORES; core++) begin
         job_count[core] <= job_count[core] + 16'(job_done[core]);
       end
@@ -256,7 +272,7 @@ module sce_axil_regs
       WORD_IRQ_STATUS: read_value = 32'(irq_source);
       WORD_IRQ_ENABLE: read_value = 32'(irq_enable);
       WORD_ERROR:      read_value = 32'(error);
-      WORD_STATUS:     read_value = {23'b0, reset_seen, 2'b0, job_busy | draining};
+      WORD_STATUS:     read_value = {23'b0, reset_seen, 2'b0, job_busy_q | draining};
       default: begin
         if (read_word[9:6] == PAGE_SCALE) begin
           read_value = 32'(scale_table[read_word[5:0]]);

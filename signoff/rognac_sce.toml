@@ -86,9 +86,9 @@ reason = "the core reset input is synchronized by two stages and then used synch
 [[crossing]]
 scheme = "reset"
 from   = ["axi_rst_n"]
-to     = ["u_axi_rst_sync.stage1", "u_axi_rst_sync.stage2"]
+to     = ["u_axi_rst_sync.stage1"]
 modes  = ["func"]
-reason = "the AXI reset asserts asynchronously and is released through two stages on clk"
+reason = "the AXI reset is synchronized to clk by two stages in both directions, blocks writes from the second and clears the AXI registers from the fourth"
 
 [[crossing]]
 scheme = "other"
