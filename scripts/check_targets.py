@@ -26,7 +26,8 @@ MACROS = ["fakeram_256x64", "fakeram_256x128"]
 # matches one of the patterns under build/, else an export of a saved stage.
 # Flat timing takes the sign-off extraction of each level where a sign-off
 # run has left one (coupling included, a file per corner), else the
-# flow's own SPEF, which serves both corners.
+# top's final report extraction, made the same way, else the flow's own
+# SPEF, which serves both corners.
 INPUTS = {
     "CORE_SYNTH":     ["build/sce_core/synth/sce_core.v"],
     "TOP_SYNTH":      ["build/rognac_sce/synth/rognac_sce.v"],
@@ -39,8 +40,10 @@ INPUTS = {
     "TOP_ORDER":      ["build/rognac_sce/scan_chains.tsv"],
     "CORE_SPEF_SLOW": ["build/signoff/sce_core/parasitics/SS.spef", "build/sce_core/**/6_final.spef"],
     "CORE_SPEF_FAST": ["build/signoff/sce_core/parasitics/FF.spef", "build/sce_core/**/6_final.spef"],
-    "TOP_SPEF_SLOW": ["build/signoff/rognac_sce/parasitics/SS.spef", "build/rognac_sce/**/6_final.spef"],
-    "TOP_SPEF_FAST": ["build/signoff/rognac_sce/parasitics/FF.spef", "build/rognac_sce/**/6_final.spef"],
+    "TOP_SPEF_SLOW": ["build/signoff/rognac_sce/parasitics/SS.spef", "build/rognac_sce/stages/6_final.slow.spef",
+                      "build/rognac_sce/**/6_final.spef"],
+    "TOP_SPEF_FAST": ["build/signoff/rognac_sce/parasitics/FF.spef", "build/rognac_sce/stages/6_final.fast.spef",
+                      "build/rognac_sce/**/6_final.spef"],
 }
 
 

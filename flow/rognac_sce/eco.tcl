@@ -2,7 +2,7 @@
 # eco.tcl  Timing fixes on the routed top
 # ===================================================================
 
-# Usage: ROUTER -exit eco.tcl with ECO_ODB (changed in place),
+# Usage: ROUTER -exit eco.tcl with ECO_ODB (changed in place), ECO_SPEF,
 # SLOW_LIB_FILES, FAST_LIB_FILES, DONT_USE_FILE and PLATFORM_DIR set,
 # run from the project root.
 #
@@ -19,8 +19,12 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(ECO_ODB)
 
+# The routed top's full extraction, made as sign-off makes it, serves
+# both corners. The router's timing extraction leaves out the coupling
+# of long nets and read up to 9 ps more slack on nets into the lower
+# cores.
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $::env(ECO_SPEF)
 
 # Functional mode as sign-off reads it, with scan_en held
 unset -nocomplain ::env(SCAN_EN_FREE)

@@ -6,12 +6,14 @@
 # CORE_LEF, STAGE_DEF, LIB_FILES, CORNER (slow or fast), PLATFORM_DIR
 # and STAGE_SPEF (written here) set. Run from the project root.
 #
-# The router's own session read the routed top 11 ps under sign-off at
-# the NoC inputs. Two causes were found: its timing extraction gave 4 ps
-# less than a full extraction with the platform's via resistances, and
-# its copy of the port budget helper picked another reference register,
-# 7 ps later. This report extracts and times as sign-off describes it,
-# in OpenROAD, with one corner loaded.
+# The router's own stage report read the routed top 11 ps under sign-off
+# at the NoC inputs. It had read the constraints before the parasitics,
+# so the port budgets counted from a register picked on unannotated
+# timing, 7 ps late, and its timing extraction gives about 3 ps less
+# than a full one with the platform's via resistances. This report
+# extracts and times as sign-off describes it, in OpenROAD, with one
+# corner loaded, and prints the register that each clock's budgets
+# count from.
 
 set corner $::env(CORNER)
 if {$corner ni {slow fast}} {
@@ -53,6 +55,13 @@ read_spef $::env(STAGE_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/rognac_sce_func.sdc
 set_propagated_clock [all_clocks]
+
+# The register that the port budgets of each clock count from, for the
+# ECO's session, which loads both corners
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock label
+  puts "reference: $clock $label"
+}
 
 proc figure {command} {
   set text [sta::redirect_string_begin]

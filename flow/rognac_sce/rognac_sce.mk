@@ -80,9 +80,28 @@ $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
 # Threshold swaps on the routed database, in place, ahead of the final
 # reports. The stamp hashes the changed database, so the swaps run once
 # for each new route.
+# The ECO loads both corners in one session. It takes the port budget
+# reference that each corner's own session picks on the routed top, as
+# sign-off does.
+TOP_ECO := $(TOP_BUILD)/eco
+
 $(TOP_STAMPS)/eco: $(TOP_STAMPS)/route FORCE
 	$(call staged,$@,$(TOP_RESULT)/5_route.odb $(TOP_SETTINGS),\
-	  ECO_ODB=$(TOP_RESULT)/5_route.odb DONT_USE_FILE=$(CELLS_DIR)/dont_use.txt \
+	  mkdir -p $(TOP_ECO) && \
+	  STAGE_ODB=$(TOP_RESULT)/5_route.odb STAGE_DEF=$(TOP_ECO)/5_route.def \
+	    $(call pnr_run,flow/rognac_sce/write_def.tcl,$(TOP_ECO)/5_route.def.log) && \
+	  for corner in slow fast; do \
+	    libs="$(SYNTH_LIBS) $(TOP_CORE_VIEWS)/sce_core_slow.lib"; \
+	    [ $$corner = fast ] && libs="$(TOP_FAST_LIBS) $(TOP_CORE_VIEWS)/sce_core_fast.lib"; \
+	    TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_PICTURE_LEFS)" \
+	      CORE_LEF=$(TOP_CORE_LEF) STAGE_DEF=$(TOP_ECO)/5_route.def CORNER=$$corner LIB_FILES="$$libs" \
+	      STAGE_SPEF=$(TOP_ECO)/5_route.$$corner.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	      $(FINAL_TIMING_TOOL) flow/rognac_sce/final_timing.tcl > $(TOP_ECO)/5_route.$$corner.figures 2>&1 || exit 1; \
+	    test $$(grep -c '^reference: ' $(TOP_ECO)/5_route.$$corner.figures) -eq 2 || exit 1; \
+	  done && \
+	  PORT_REFERENCE_SLOW="$$(sed -n 's/^reference: //p' $(TOP_ECO)/5_route.slow.figures)" \
+	  PORT_REFERENCE_FAST="$$(sed -n 's/^reference: //p' $(TOP_ECO)/5_route.fast.figures)" \
+	  ECO_ODB=$(TOP_RESULT)/5_route.odb ECO_SPEF=$(TOP_ECO)/5_route.slow.spef DONT_USE_FILE=$(CELLS_DIR)/dont_use.txt \
 	    SLOW_LIB_FILES="$(SYNTH_LIBS) $(TOP_CORE_VIEWS)/sce_core_slow.lib" \
 	    FAST_LIB_FILES="$(TOP_FAST_LIBS) $(TOP_CORE_VIEWS)/sce_core_fast.lib" \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
