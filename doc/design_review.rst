@@ -175,10 +175,8 @@ the design as built.
        table is still clocked, and a running job can requantize with a
        mixed entry. Strobes into ``clk`` share the hazard.
      - serious
-     - Open. The assertion is still asynchronous. Synchronizing it to
-       ``clk`` and blocking table writes and strobes before the AXI
-       registers clear is the planned fix.
-     - none yet (zero-delay simulation cannot show it)
+     - Fixed after RTL freeze, see section 3.
+     - see section 3
    * - 22
      - The top's IR analysis sees no current for the six cores.
      - serious
@@ -201,3 +199,190 @@ the design as built.
        is sent at the end of each group's row, so one open flit per core
        suffices.
      - bench ``stride2`` (3-row job), ``workload``
+
+3 Changes after RTL Freeze
+==========================
+
+The changes below were made after RTL freeze, each for the reason
+given, and the reset change, which alters the architecture, was given a
+design review of its own by a reviewer with no part in it, working from
+the requirements and the changed sections of the specifications
+(cases 29 to 40).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Outcome
+     - Test or run
+   * - 21
+     - The asynchronous assertion of ``axi_rst_n`` could leave a scale
+       entry mixed (section 2).
+     - serious
+     - Fixed. ``axi_rst_n`` is synchronized to ``clk``, and a write block
+       is set two cycles ahead of the AXI register reset and released
+       with it.
+     - bench ``axi_reset``
+   * - 25
+     - A W1C write cleared the events that came at W and W+1, so a job
+       done or error flag was lost.
+     - serious
+     - Fixed. The clear acts at W+1 and spares the bits set at W.
+     - bench ``w1c`` (events from W-1 to W+2, on both ``clk`` phases)
+   * - 26
+     - ``job_busy`` reached ``s_axi_rdata`` unregistered, through OR and
+       case logic, on a one-period path from ``clk`` to ``clk_axi`` over
+       about 365 um, against the 210 um on which the core's output budget
+       is based.
+     - serious
+     - Fixed. The busy bits are registered per core in the register
+       unit, so a busy bit follows ``job_busy`` one ``clk`` cycle later.
+       The old expression also dropped the busy bit for one cycle before
+       the draining bit rose, on 140 of the 180 job starts of bench run
+       ``resets``, and the new one never does.
+     - bench ``workload`` (all six busy bits during the job) and the idle
+       STATUS check of every run
+   * - 27
+     - ``rst_n`` acts three to four edges after it falls, which the
+       interface did not state.
+     - minor
+     - Assertion timing specified in section 2.3 of the interface
+       specification. No RTL change.
+     - every ``rst_n`` assertion of every bench run checks the outputs
+       from F+2
+   * - 28
+     - The mutant without the reset of the collector's side-buffer valid
+       bits survives the bench.
+     - minor
+     - Kept listed, because the reset is covered without it. An
+       ``rst_n`` of 8 cycles reaches the collector and the out-flit queue
+       at F+2 to F+9. At F+2 the queue, ``pick_valid``, ``stage0_valid``
+       and the result buffer counts clear, and ``packet_ready`` is then 1
+       whatever ``noc_out_credit`` does, so the pipeline advances in
+       every reset cycle. Without the reset branch, ``side_valid`` shifts
+       in zeros at F+3 to F+5 and is empty four edges before release.
+       Even if it held its value, the side data shifts in ``emit`` = 0 at
+       F+3 to F+7, so the stale valid bits never raise
+       ``packet_valid``. A reset of 6 cycles suffices, and 8 are
+       specified.
+     - bench ``reset_hold`` (16 resets of minimum length with the output
+       credits withheld, the side buffer holding a result at 14 to 16 of
+       them). It catches the mutant only with resets of 2 to 5 cycles,
+       which are illegal.
+   * - 29
+     - The AXI handshake outputs were said to be low during and right
+       after ``axi_rst_n``, but they clear only at S+3. The readies can
+       still rise before that, and a write handshake at S+2 (phase A) or
+       S+3 (phase B) completes on the wire and is dropped.
+     - serious
+     - Fixed in the document. The window is stated exactly, and a
+       handshake after S+1 gets no response (interface specification,
+       section 2.2).
+     - AXI master monitor of every run (outputs low after S+3), bench
+       ``axi_reset`` (handshakes from S-3 to S+4). The rise of the
+       readies before S+3 is stated from simulation.
+   * - 30
+     - A write was taken on ``s_axi_awready`` alone. A master whose
+       reset acts at the pin drops its valids while ``s_axi_awready`` is
+       still high at S (phase A) or S+1 (phase B), and the write was
+       still performed with whatever was on the bus.
+     - serious
+     - Fixed in RTL. A write takes effect only at an edge where
+       ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_awready`` are all
+       high (interface specification, sections 2.2 and 7.1).
+     - bench ``axi_reset``, master drops its valids while
+       ``s_axi_awready`` is high
+   * - 31
+     - The first request after release was bounded at the fourth
+       ``clk_axi`` edge after R or later. At power-up with ``axi_rst_n``
+       rising before ``rst_n`` the first handshake comes at the third,
+       and elsewhere the bound is inexact.
+     - minor
+     - Fixed in the document. The first ready and handshake edges are
+       given from the edge A, for both phases and for a stopped
+       ``clk_axi`` (interface specification, section 2.3).
+     - none, stated from simulation
+   * - 32
+     - A pulse of ``axi_rst_n`` that lies entirely within the ``clk_axi``
+       stop of an ``rst_n`` is seen by no master on ``clk_axi``, while the
+       slave resets anyway and loses a response that it holds.
+     - minor
+     - Fixed in the document. An ``axi_rst_n`` that overlaps ``rst_n``
+       must be sampled low at two ``clk_axi`` edges or more (interface
+       specification, section 2.3).
+     - none, stated from simulation
+   * - 33
+     - The 8-cycle minimum of ``axi_rst_n`` could not be rechecked from
+       its derivation.
+     - minor
+     - Fixed in the document. The sum is written out (specification,
+       section 5.2).
+     - none, derivation only
+   * - 34
+     - The W1C race rule was stated against an internal event pulse.
+     - minor
+     - Fixed in the document. The event edge of each flag is related to
+       the ports, and the packet and descriptor errors are stated to have
+       no fixed latency (interface specification, section 7.1).
+     - bench ``w1c`` checks the rule against the internal event. Its
+       relation to the ports is stated from simulation.
+   * - 35
+     - Older text contradicted the change. The integration notes gave
+       the third ``clk_axi`` edge and named the ``rst_n`` assertion edge
+       S, case 21 was still open, and comments said third.
+     - minor
+     - Fixed in the integration notes, whose reset section now refers to
+       the interface specification, and in case 21. The register unit's
+       comment was corrected with the change. The README's open items
+       and the comment of the bench's AXI master monitor remain to be
+       brought in line.
+     - none, text only
+   * - 36
+     - The statement that ``axi_rst_n`` is never applied asynchronously
+       was ambiguous and contradicted by the asynchronous reset that the
+       fourth stage drives.
+     - editorial
+     - Fixed in the documents. ``axi_rst_n`` reaches the AXI registers
+       only through four register stages on ``clk``, and the last stage
+       drives their asynchronous reset.
+     - none, text only
+   * - 37
+     - The reset table said writes are blocked from the second ``clk``
+       edge that samples ``axi_rst_n`` low, which reads as blocking a
+       write at S+1, although that write takes effect.
+     - editorial
+     - Fixed in the document. Writes whose handshake is after that edge
+       are blocked (interface specification, section 2.2).
+     - bench ``axi_reset`` (a handshake at S+1 takes effect)
+   * - 38
+     - A dropped write's response was not stated, "never a mix" ignored
+       partial-strobe writes, and "the cleared value" and "exactly as
+       long as the pin is low" were inexact.
+     - editorial
+     - Fixed in the documents (interface specification, sections 2.2 and
+       7.1, specification, section 5.2).
+     - none, text only
+   * - 39
+     - The clock section said ``clk_axi`` has no edges and
+       ``axi_clk_phase`` is low while ``rst_n`` is asserted, but a
+       ``clk_axi`` edge can come up to F+2 and the phase is low only from
+       F+2. The release edge of ``axi_rst_n`` had no name.
+     - editorial
+     - Fixed in the document. Section 2.1 refers to the timing of section
+       2.3, and the release edge is named R.
+     - every ``rst_n`` assertion of every bench run (``clk_axi`` edges
+       and phase from F+2)
+   * - 40
+     - The reset-seen flag was said to read 1 once ``clk_axi`` runs
+       again, but a read whose handshake is at E0+3, with
+       ``s_axi_arready`` high across the stop, returns the value from
+       before the reset.
+     - minor
+     - Fixed in the document. The flag reads 1 for a read whose
+       handshake is at E0+5 or later (interface specification, section
+       2.2).
+     - none, stated from simulation. The idle STATUS check of every run
+       reads the flag later.

@@ -41,23 +41,26 @@ both clocks come from one root. Its phase is given at the port
 ``axi_clk_phase``, which is high in every ``clk`` cycle that ends with a
 rising edge of ``clk_axi``. An AXI master can therefore run on ``clk``
 and sample or change its signals only at the end of cycles in which
-``axi_clk_phase`` is high. The divider is cleared by ``rst_n`` only.
-While ``rst_n`` is asserted, ``clk_axi`` has no edges and
-``axi_clk_phase`` is low. In scan shift mode the gate is held open and
-``clk`` reaches the AXI registers directly.
+``axi_clk_phase`` is high. The divider is cleared by ``rst_n`` only, so
+a reset of ``rst_n`` stops ``clk_axi`` and holds ``axi_clk_phase`` low
+with the timing given in section 2.3. In scan shift mode the gate is
+held open and ``clk`` reaches the AXI registers directly.
 
 2.2 Resets
 ----------
 
-Each clock domain has its own reset. Both are active low.
+Each clock domain has its own reset. Both are active low and are
+sampled on ``clk``, which must run while either is asserted.
 
 ===========  ========  ==========================================  ==============
 Reset        Domain    Handling inside the block                   Minimum length
 ===========  ========  ==========================================  ==============
 rst_n        clk       two-stage synchronizer, then synchronous;   8 clk cycles
                        one more register stage to each core
-axi_rst_n    clk_axi   asynchronous assertion, release             8 clk cycles
-                       synchronized to clk by two stages
+axi_rst_n    clk_axi   synchronized to clk by two stages, blocks   8 clk cycles
+                       writes whose handshake is after the second
+                       clk edge that samples it low, clears the
+                       AXI registers at the fourth
 ===========  ========  ==========================================  ==============
 
 A reset of ``rst_n`` alone has the following effect:
@@ -68,7 +71,10 @@ A reset of ``rst_n`` alone has the following effect:
 * ``clk_axi`` and ``axi_clk_phase`` stop, so the AXI master stops with
   them. The AXI registers, the scale table and the interrupt enable keep
   their values.
-* The reset-seen flag (STATUS bit 8) reads 1 once ``clk_axi`` runs again.
+* The reset-seen flag (STATUS bit 8) reads 1 for a read whose handshake
+  is at E0+5 or later (section 2.3). A read whose ``s_axi_arready`` was
+  already high when ``clk_axi`` stopped has its handshake at E0+3 and
+  returns the value from before the reset.
 * The line buffer, weight banks, metadata bank and permutation tables
   keep their contents, but the line buffer fill state is cleared, so rows
   must be sent again.
@@ -78,15 +84,60 @@ reset-seen flag. The scale table keeps its values. ``clk_axi`` keeps
 running, and jobs and NoC traffic go on. The interrupt output is gated
 by IRQ_ENABLE, so ``irq`` falls while ``axi_rst_n`` is asserted.
 
-No port accepts a transfer while the logic behind it is in reset.
-``noc_in_credit``, ``noc_out_valid``, ``s_axi_awready``,
-``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid`` are low during and right after the reset that covers
-them. A write or read that was under way when ``axi_rst_n`` was asserted
-is dropped and never takes effect.
+``axi_rst_n`` reaches the AXI registers only through four register
+stages on ``clk``, and the last stage drives their asynchronous reset.
+Both edges of the pin pass the same stages. The second stage sets a
+write block, which is released together with the reset, so no write
+can be under way while the AXI registers clear. Let S be the first
+rising edge of ``clk`` at which ``axi_rst_n`` is sampled low. In phase A
+S is a ``clk_axi`` edge, and in phase B S+1 is. The reset acts at the
+following edges in both phases.
 
-2.3 Release Timing
-------------------
+============================================  =====
+Event                                         Edge
+============================================  =====
+write block set                               S+1
+last write handshake that takes effect        S+1
+AXI registers and handshake outputs cleared   S+3
+``irq`` falls                                 S+4
+============================================  =====
+
+A write takes effect only at a ``clk_axi`` edge at which
+``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_awready`` are all high,
+which is its handshake. A write whose handshake is at S+1 or earlier
+takes full effect, so a scale entry holds either its old or its new
+value in the bytes its strobes select, and no other entry changes. A
+write whose handshake is after S+1 is dropped. It writes no register or
+scale entry, clears no W1C flag and gets no response.
+
+The handshake outputs work as in operation until they are cleared at
+S+3. The ready outputs can still rise at the ``clk_axi`` edges before
+S+3, which are S and S+2 in phase A and S+1 in phase B. A handshake at
+S+2 in phase A or at S+3 in phase B is therefore still completed on the
+wire. No handshake after S+1 gets a response, because ``s_axi_bvalid``
+rises at S+1 at the latest and an ``s_axi_rvalid`` raised after S+1 is
+cleared before the next ``clk_axi`` edge. A response whose handshake is
+not complete at S+3 is lost. The handshake outputs stay low after S+3
+until the slave starts again (section 2.3).
+
+2.3 Reset Timing
+----------------
+
+Let F be the first rising edge of ``clk`` at which ``rst_n`` is sampled
+low. The synchronizer output falls after F+1, the top's registers are
+reset at F+2 and the cores at F+3. The outputs then behave as given in
+the assertion timing below, and hold their reset values while ``rst_n``
+stays low.
+
+==============================================  ==============================
+Output                                          Assertion timing
+==============================================  ==============================
+noc_in_credit, noc_out_valid, noc_out_head,     as in operation up to F+1,
+noc_out_tail, noc_out_flit, irq,                low from F+2
+axi_clk_phase
+clk_axi                                         last rising edge at F+2 at the
+                                                latest, none after
+==============================================  ==============================
 
 Let E0 be the first rising edge of ``clk`` at which ``rst_n`` is sampled
 high. The cluster then behaves as follows.
@@ -100,9 +151,29 @@ first rising edge of clk_axi    E0+3
 first flit accepted             any edge at which the router holds a credit
 ==============================  ========================================
 
-After ``axi_rst_n`` rises, the AXI slave accepts its first request at
-the third ``clk_axi`` edge after the first ``clk`` edge that samples
-``axi_rst_n`` high, or later.
+Let R be the first rising edge of ``clk`` at which ``axi_rst_n`` is
+sampled high. The AXI registers and the write block are released after
+R+3. Let A be the first ``clk_axi`` edge after ``clk`` edge R+3. The
+slave is enabled at A, its ready outputs can first rise at the next
+``clk_axi`` edge after A, and the first handshake can be at the
+``clk_axi`` edge after that. The edges are listed below, with the phases
+named for R as for S.
+
+=======================================  =====  ===========  ===============
+Case                                     A      Ready rises  First handshake
+=======================================  =====  ===========  ===============
+phase A                                  R+4    R+6          R+8
+phase B                                  R+5    R+7          R+9
+R+3 before E0+3, ``clk_axi`` stopped     E0+3   E0+5         E0+7
+=======================================  =====  ===========  ===============
+
+The last case arises at power-up when ``axi_rst_n`` rises before
+``rst_n``. ``clk_axi`` has no edges from F+3 to E0+2, so a pulse of
+``axi_rst_n`` that lies within that window is seen by no master on
+``clk_axi``, while the slave still resets and drops any response that
+it holds. When ``axi_rst_n`` overlaps ``rst_n``, it must therefore be
+sampled low at two ``clk_axi`` edges or more. A pulse that starts after
+F+2 must last until E0+5 or later, so that R is E0+6 or later.
 
 3 Top-Level Ports
 =================
@@ -148,7 +219,7 @@ axi_clk_phase        out    1      clk       high in each cycle that ends with a
 scan_in              in     52     clk       scan chain inputs (shift mode)
 scan_out             out    52     clk       scan chain outputs (shift mode)
 scan_en              in     1      clk       scan shift enable
-test_mode            in     1                test mode, holds asynchronous resets off
+test_mode            in     1                test mode, holds the AXI reset off
 ===================  =====  =====  ========  =================================================
 
 In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_in``
@@ -384,15 +455,45 @@ results that enter afterwards.
 7.1 Access Rules
 ----------------
 
-The AXI4-Lite slave handles one write and one read at a time. A write
-is accepted when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high;
-``s_axi_awready`` and ``s_axi_wready`` then rise together for one cycle.
-Byte strobes apply to RW fields. Addresses are word aligned (bits [1:0]
-are ignored). A read of an unmapped address returns 0, and a write to it
+The AXI4-Lite slave handles one write and one read at a time. When both
+``s_axi_awvalid`` and ``s_axi_wvalid`` are high, ``s_axi_awready`` and
+``s_axi_wready`` rise together for one cycle. A write takes effect only
+at a ``clk_axi`` edge at which ``s_axi_awvalid``, ``s_axi_wvalid`` and
+``s_axi_awready`` are all high. Byte strobes apply to RW fields.
+Addresses are word aligned (bits [1:0] are ignored). A read of an unmapped address returns 0, and a write to it
 or to a read-only field has no effect; every response is OKAY. When a
 read and a write are accepted in the same ``clk_axi`` cycle, the read
-returns the value from before the write. When a W1C write meets a new
-event on the same bit in the same cycle, the bit stays set.
+returns the value from before the write.
+
+The W1C flags of IRQ_STATUS and ERROR live in the ``clk`` domain. An
+event at ``clk`` edge E is a one-cycle pulse that is high in the ``clk``
+cycle ending at E, and it sets its flag at E. The event edges relate to
+the ports as listed below.
+
+=========================  ===================================================
+Flag                       Event edge E
+=========================  ===================================================
+IRQ_STATUS bit k           the edge at which the router samples the last data
+                           flit of core k's job, at which JOB_COUNT k counts
+                           up and busy bit k falls unless the core has
+                           started its next job
+ERROR bit 2                one edge after the dropped flit is sampled at the
+                           NoC input
+ERROR bits 0 and 1         no fixed latency, because the flit waits in the
+                           input queue and the rejected descriptor also in the
+                           core's write queue
+=========================  ===================================================
+
+Let W be the ``clk_axi`` edge of the handshake of a write that clears a
+flag. The clear takes effect at the ``clk`` edge W+1 and removes the
+flag only if it was set at W-1 or earlier. A flag whose event comes at
+W, W+1 or later stays set. If no other enabled flag is set, ``irq``
+falls at W+2. A read whose address handshake is at ``clk_axi`` edge W+2
+or later returns the flags as left by the clear.
+
+The reset-seen flag (STATUS bit 8) is set and cleared in the
+``clk_axi`` domain. When it is set at the same edge as the handshake of
+a write that clears it, it stays set.
 
 7.2 Register Map
 ----------------
@@ -414,11 +515,13 @@ Offset   Name            Access  Fields
 
 ``irq`` is high while any bit of IRQ_STATUS[6:0] is set together with
 the same bit of IRQ_ENABLE. IRQ_STATUS, ERROR, JOB_COUNT and the core
-busy bits live in the ``clk`` domain and are cleared by ``rst_n``.
-IRQ_ENABLE and the reset-seen flag are cleared by ``axi_rst_n``. SCALE
-is not reset, and reads back an unknown value until written. The
-reset-seen flag is set by every ``rst_n`` and by power-up, when both
-resets are asserted.
+busy bits live in the ``clk`` domain and are cleared by ``rst_n``. A
+core busy bit follows the core's ``job_busy`` one ``clk`` cycle later,
+and stays set after the core's last result until the job's done is
+signalled (section 5.4). IRQ_ENABLE and the reset-seen flag are cleared
+by ``axi_rst_n``. SCALE is not reset, and reads back an unknown value
+until written. The reset-seen flag is set by every ``rst_n`` and by
+power-up, when both resets are asserted.
 
 8 Core Partition Ports
 ======================

@@ -168,21 +168,43 @@ and every path between them is a timed synchronous path. The toggle
 register also drives ``axi_clk_phase``. An event passed from ``clk`` to
 ``clk_axi`` stays set until the AXI side acknowledges it, and a strobe
 passed the other way is qualified with the phase so that it acts in one
-``clk`` cycle. In ``shift`` the gate is held open by ``test_mode`` and no
-``clk_axi`` is defined.
+``clk`` cycle, the one right after the ``clk_axi`` edge that set it. In
+``shift`` the gate is held open by ``test_mode`` and no ``clk_axi`` is
+defined.
 
 5.2 Resets
 ----------
 
 ``rst_n`` passes a two-stage synchronizer and is then used
-synchronously, with one more register to each core. ``axi_rst_n`` is
-asserted asynchronously and released through a two-stage synchronizer
-on ``clk``. Both have a minimum length of 8 ``clk`` cycles: ``rst_n``
-needs two synchronizer stages, the core register and one active edge in
-the cores (4 cycles), and ``axi_rst_n`` must cover one full ``clk_axi``
-cycle of the AXI master's own reset after the two release stages, which
-with the divider's phase takes up to 7 cycles. The effect of each reset
-alone is given in the interface specification.
+synchronously, with one more register to each core. ``axi_rst_n``
+reaches the AXI registers only through four register stages on
+``clk``, and the last stage drives their asynchronous reset, a recovery
+and removal path timed from ``clk``. Both edges of the pin pass the same
+stages, so the AXI registers stay in reset for as many ``clk`` edges as
+the pin is sampled low. The second stage sets a write block that gates
+the write accept, and with it every register write, W1C clear and scale
+table clock gate. The block is released with the reset, so no write is
+under way while the registers clear, and ``irq``, which samples
+IRQ_ENABLE on ``clk``, sees a synchronous clear.
+
+Both resets have a minimum length of 8 ``clk`` cycles. ``rst_n`` needs
+two synchronizer stages, the core register and one active edge in the
+cores (4 cycles). ``axi_rst_n`` must cover one full ``clk_axi`` cycle of
+the AXI master's own reset after the stages, which takes up to 7 cycles
+as listed below.
+
+=================================================  ==========
+Part                                               clk cycles
+=================================================  ==========
+pin falling to the first edge that samples it      1
+stages up to the clear of the AXI registers        3
+phase of the divider to the next ``clk_axi`` edge  1
+one full ``clk_axi`` cycle                         2
+total                                              7
+=================================================  ==========
+
+The effect of each reset alone and its timing at the ports are given
+in the Rognac-SCE Interface Specification, sections 2.2 and 2.3.
 
 5.3 Modes
 ---------
