@@ -180,6 +180,26 @@ def current_spef(spef, netlist, key):
     raise Missing("no %s newer than %s" % (key.lower(), netlist))
 
 
+# The port budgets of the top count from a register of the top. Over the
+# flat netlist the helper would take the register nearest the mean of
+# every register, which may stand inside a core, whose clock path shares
+# less with the port registers'. Flat timing therefore takes the
+# registers that the top's final report, timed as sign-off times it,
+# took at each corner.
+def references():
+    found = {}
+    for corner in ("slow", "fast"):
+        path = os.path.join(ROOT, "build/rognac_sce/stages/6_final.%s.figures" % corner)
+        if not os.path.isfile(path):
+            raise Missing("no %s" % os.path.relpath(path, ROOT))
+        with open(path) as handle:
+            pairs = re.findall(r"^reference: (\S+) (\S+)$", handle.read(), re.M)
+        if sorted(clock for clock, pin in pairs) != ["clk", "clk_axi"]:
+            raise Missing("no reference of clk and clk_axi in %s" % os.path.relpath(path, ROOT))
+        found["PORT_REFERENCE_" + corner.upper()] = " ".join("%s {%s}" % pair for pair in pairs)
+    return found
+
+
 def flat(mode, corner):
     def target():
         key = corner.upper()
@@ -189,7 +209,8 @@ def flat(mode, corner):
         top_spef = current_spef(top_spef, top, "TOP_SPEF_" + key)
         core_spef = current_spef(core_spef, core, "CORE_SPEF_" + key)
         sdc = [os.path.join(ROOT, "constraints/rognac_sce_%s.sdc" % mode)]
-        environment = {
+        environment = dict(references())
+        environment.update({
             "FLAT_CORNER": corner,
             "FLAT_TOP_NETLIST": top,
             "FLAT_BLOCK_NETLIST": core,
@@ -197,7 +218,7 @@ def flat(mode, corner):
             "FLAT_BLOCK_SPEF_" + key: core_spef,
             "FLAT_SDC": " ".join(sdc),
             "FLAT_REPORT": os.path.join(ROOT, "build/checks/flat_timing_%s_%s.txt" % (mode, corner)),
-        }
+        })
         log = os.path.join(ROOT, "build/checks/flat_timing_%s_%s.log" % (mode, corner))
         command = [os.path.join(ROOT, "tools/run_router.sh"), os.path.join(ROOT, "scripts/flat_timing.tcl"), log]
         return command, environment, r"^FLAT (PASS|FAIL) %s" % corner, log

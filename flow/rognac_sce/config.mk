@@ -60,6 +60,8 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
+# The floorplan step repairs timing before any stage has barred cells
+export PRE_FLOORPLAN_TCL  = $(REPO_DIR)/flow/common/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/common/scan_swap.tcl
 
 # ===================================================================
@@ -68,6 +70,12 @@ export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/common/scan_swap.tcl
 
 export PLACE_DENSITY   = 0.55
 export POST_RESIZE_TCL = $(REPO_DIR)/flow/common/post_resize.tcl
+
+# Timing-driven placement pulled the NoC port registers up to 95 um
+# along the band toward their loads, away from the pins that the first
+# placement had given them, and their inputs missed setup by 12 ps.
+# Placement by wire length keeps them within reach of their pins.
+export GPL_TIMING_DRIVEN = 0
 
 # The top's own flops form chains 48 to 51, stitched by their location
 # after the first placement. This happens before the main placement,

@@ -87,7 +87,7 @@ proc core_clock::report {label corner band means} {
 
 # Buffers of the clock network that reach cores and no band register,
 # each with the cores below it, from the core pins upward
-proc core_clock::branch_buffers {} {
+proc core_clock::core_chains {} {
   set below {}
   foreach pin [core_pins] {
     set core [get_full_name [get_cells -of_objects $pin]]
@@ -100,6 +100,12 @@ proc core_clock::branch_buffers {} {
       set net [get_nets -quiet -of_objects [get_pins [get_full_name $inst]/A]]
     }
   }
+
+  return $below
+}
+
+proc core_clock::branch_buffers {} {
+  set below [core_chains]
 
   # A buffer serves the cores alone when each of its loads is a core pin
   # or such a buffer; one that also feeds the band stays as it is
@@ -125,6 +131,70 @@ proc core_clock::branch_buffers {} {
   return $branch
 }
 
+# Buffers of the tree that clock no core, by their depth below the clock
+# port, from the root down
+proc core_clock::band_levels {} {
+  set chains [core_chains]
+  set levels {}
+  set nets [list [get_nets -of_objects [get_ports clk]]]
+  set depth 0
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set inst [get_cells -of_objects $load]
+        if {![regexp {^(BUF|INV)} [get_property $inst ref_name]]} continue
+        set name [get_full_name $inst]
+        if {![dict exists $chains $name]} {
+          dict lappend levels $depth $name
+        }
+        lappend next [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+      }
+    }
+    set nets $next
+    incr depth
+  }
+  return $levels
+}
+
+# Where the band's registers come later than the cores' mean, whole levels
+# of the band's own buffers take a faster flavour, from the root down, so
+# the band moves as one and its skew stays; a level that takes the band
+# under the cores' mean by more than the tolerance is set back.
+proc core_clock::speed_band {slow slow_latency swap_proc} {
+  variable tolerance
+  set means [core_means $slow $slow_latency]
+  set target [expr {[tcl::mathop::+ {*}[dict values $means]] / [dict size $means]}]
+  set band [band_mean $slow]
+  set swaps 0
+  dict for {depth names} [band_levels] {
+    if {$band - $target <= $tolerance} break
+    foreach step {1 2} {
+      if {$band - $target <= $tolerance} break
+      set changed {}
+      foreach name $names {
+        set inst [get_cells $name]
+        set master [get_property $inst ref_name]
+        set faster [dict get {R L L SL SL ""} [regsub {^.*_75t_} $master ""]]
+        if {$faster eq ""} continue
+        $swap_proc $inst [regsub {_75t_(R|L|SL)$} $master "_75t_$faster"]
+        lappend changed $inst $master
+      }
+      if {![llength $changed]} break
+      set now [band_mean $slow]
+      if {$now < $target - $tolerance} {
+        foreach {inst master} $changed { $swap_proc $inst $master }
+        break
+      }
+      set band $now
+      incr swaps [expr {[llength $changed] / 2}]
+      puts [format "core_clock: band level %d one flavour faster, %d buffers, band %.1f ps" \
+        $depth [expr {[llength $changed] / 2}] $band]
+    }
+  }
+  return $swaps
+}
+
 # ===================================================================
 # Balance
 # ===================================================================
@@ -138,6 +208,9 @@ proc core_clock::balance {slow fast slow_latency fast_latency swap_proc} {
   set means [core_means $slow $slow_latency]
   report tree $slow $band $means
   report tree $fast [band_mean $fast] [core_means $fast $fast_latency]
+  set band_swaps 0
+  incr band_swaps [speed_band $slow $slow_latency $swap_proc]
+  set band [band_mean $slow]
 
   set branch [branch_buffers]
   set order [lsort -command {apply {{a b} {
@@ -175,5 +248,5 @@ proc core_clock::balance {slow fast slow_latency fast_latency swap_proc} {
   }
   report balanced $slow $band $means
   report balanced $fast [band_mean $fast] [core_means $fast $fast_latency]
-  puts "core_clock: $swaps clock buffer swaps"
+  puts "core_clock: $band_swaps band and $swaps core branch buffer swaps"
 }

@@ -23,7 +23,7 @@ TOP_CORE_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 TOP_RTL      := rtl/sce_pkg.sv rtl/sce_clock_gate.sv $(filter-out $(TOP_CORE_RTL),$(TOP_ALL_RTL))
 
 TOP_SETTINGS := $(wildcard flow/rognac_sce/*.tcl) flow/rognac_sce/config.mk $(TOP_SDC_FILES) \
-                $(CELLS_DIR)/dont_use.txt flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+                $(CELLS_DIR)/dont_use.txt flow/common/dont_use.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
 
 TOP_PNR = $(PNR_MAKE) DESIGN_CONFIG=$(FLOW_ROOT)/flow/rognac_sce/config.mk WORK_HOME=$(TOP_ORFS) \
   TOP_NETLIST=$(TOP_NETLIST) CORE_VIEWS=$(TOP_CORE_VIEWS) CORE_LEF=$(TOP_CORE_LEF) TOP_BUILD=$(TOP_BUILD) \
