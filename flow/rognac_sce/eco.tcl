@@ -173,24 +173,53 @@ for {set pass 0} {$pass < $passes} {incr pass} {
 # Slew at the slow corner
 # ===================================================================
 
-# A slow transition takes a faster driver
-set drivers {}
-sta::redirect_string_begin
-report_check_types -max_slew -violators -corner slow
-foreach line [split [sta::redirect_string_end] "\n"] {
-  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} continue
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    lappend drivers [get_cells -of_objects $driver]
+# A slow transition takes a faster driver. A buffer that is already the
+# fastest flavour takes the next larger size, whose wider footprint is
+# placed and routed again with the hold buffers below.
+proc slew_drivers {} {
+  set drivers {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -corner slow
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      lappend drivers [get_cells -of_objects $driver]
+    }
   }
+  return [lsort -unique $drivers]
 }
-foreach inst [lsort -unique $drivers] {
+
+foreach inst [slew_drivers] {
   set master [get_property $inst ref_name]
   set faster [twin $master SL]
   if {$faster ne "" && [flavour $master] ne "SL"} {
     swap $inst $faster
   }
+}
+
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set resized {}
+foreach inst [slew_drivers] {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} $master -> size vt]} {
+    puts "eco: [get_full_name $inst] ($master) drives a slew miss and is no buffer"
+    continue
+  }
+  set index [lsearch -exact $buffer_sizes $size]
+  set larger ""
+  set start [expr {max($index + 2, [lsearch -exact $buffer_sizes BUFx6f])}]
+  foreach candidate [lrange $buffer_sizes $start end] {
+    set name ${candidate}_ASAP7_75t_$vt
+    if {$name ni $dont_use && [get_lib_cells -quiet */$name] ne ""} {
+      set larger $name
+      break
+    }
+  }
+  if {$larger eq ""} continue
+  swap $inst $larger
+  lappend resized $inst
 }
 
 # ===================================================================
@@ -210,7 +239,7 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hol
   lappend short [get_property $path_end endpoint]
 }
 
-if {[llength $short]} {
+if {[llength $short] || [llength $resized]} {
   source [file join [file dirname [info script]] route.tcl]
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
@@ -232,6 +261,20 @@ if {[llength $short]} {
   }
 
   global_route -start_incremental
+
+  # A resized driver may move, and its nets route again
+  foreach inst $resized {
+    set db_inst [sta::sta_to_db_inst $inst]
+    $db_inst setPlacementStatus PLACED
+    foreach iterm [$db_inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [get_full_name $inst] resized to [get_property $inst ref_name] for slew"
+  }
+
   set buffers 0
   foreach pin $short {
     set name [get_full_name $pin]
