@@ -71,7 +71,10 @@
       "+test=requant",
       "+test=stride2",
       "+test=registers",
-      "+test=stream"
+      "+test=stream",
+      "+test=axi_reset",
+      "+test=w1c",
+      "+test=reset_hold"
     ]
   },
   "spec": "doc/interface.rst",

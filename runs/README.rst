@@ -25,6 +25,7 @@ t01     top       2350de4     route     -9.2 S         -32.9 S     -1.8 S       
 t02     top       ff31074     eco       +11.9 S        0 S         +4.5 S       0      none         8,424 / 105,310
 t03     top       6783f9a     sign-off  +11.9 S        0 S         +4.5 S       0      none         8,424 / 105,310
 t04     top       1df2a53     sign-off  +6.5 S         0 S         +0.7 S       0      none         8,297 / 105,020
+t05     top       c99a0c4     eco       +0.45          0           +2.76        0      none         see record
 ======  ========  ==========  ========  =============  ==========  ===========  =====  ===========  ==========================
 
 The records are:
@@ -40,6 +41,9 @@ The records are:
 * t03: ``top-03-ir.rst`` (whole run: 24 pass, drc, ir open)
 * t04: ``top-04-grid.rst`` (grid rebuilt; whole run at commit d4b9ee7:
   SIGNOFF PASS)
+* t05: ``top-05-closure.rst`` (RTL of the reset and W1C changes, clock
+  balance, final report as sign-off times it, placement by wire length;
+  slack from the final report, which reads as sign-off does)
 
 ``signoff.csv`` holds the figures that the sign-off command recorded
 for each level, and ``excerpts/`` the verdict lines of each whole run.

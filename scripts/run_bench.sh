@@ -5,6 +5,7 @@
 #
 # Usage: scripts/run_bench.sh [--verilator-only | --fourstate-only] [NAME ...]
 # NAME picks runs by test name (workload, resets, ...); all run by default.
+# BENCH_OUT sets the build folder, build/bench by default.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -25,11 +26,14 @@ RUNS=(
   "+test=stride2"
   "+test=registers"
   "+test=stream"
+  "+test=axi_reset"
+  "+test=w1c"
+  "+test=reset_hold +verilator+rand+reset+2"
 )
 PERIOD="+period_ns=0.709"
 TOP=rognac_sce_tb
 FILES=tb/bench.f
-OUT=build/bench
+OUT=${BENCH_OUT:-build/bench}
 TIME_BUDGET=40
 
 use_verilator=1

@@ -16,6 +16,17 @@ module rognac_sce_tb;
   localparam int      MACS_PER_RESULT = 1152;
   localparam realtime DRIVE_DELAY     = 0.05;
 
+  // Reset and clear edges. F and S are the first clk edges that sample
+  // rst_n and axi_rst_n low, E0 the first that samples rst_n high again,
+  // W the handshake edge of a W1C write.
+  localparam int RST_PORTS_LOW     = 2;   // F+2 on: ports low while rst_n is held
+  localparam int RST_LAST_AXI_EDGE = 2;   // F+2: last clk_axi edge in rst_n
+  localparam int RELEASE_AXI_EDGE  = 3;   // E0+3: first clk_axi edge after rst_n
+  localparam int AXI_LAST_WRITE    = 1;   // S+1: last write handshake that takes effect
+  localparam int AXI_CLEAR         = 3;   // S+3: AXI registers cleared
+  localparam int AXI_IRQ_LOW       = 4;   // S+4 on: irq low
+  localparam int W1C_IRQ_LOW       = 2;   // W+2: irq low, first read of the cleared flag
+
   real          period_ns = 0.709;
   logic         clk       = 0;
   logic         rst_n     = 0;
@@ -122,7 +133,9 @@ module rognac_sce_tb;
     .noc_out_credit (noc_out_credit)
   );
 
-  sce_axi_master u_axi (
+  sce_axi_master #(
+    .CLEAR_EDGE     (AXI_CLEAR)
+  ) u_axi (
     .clk            (clk),
     .axi_rst_n      (axi_rst_n),
     .axi_clk_phase  (axi_clk_phase),
@@ -158,6 +171,9 @@ module rognac_sce_tb;
   bit       finishing       = 0;
 
   bit       phase_at  [longint];
+  logic     irq_at    [longint];
+  longint   done_edge     [NUM_CORES];
+  longint   error_edge    [3];
   longint   first_arrival [NUM_CORES];
   longint   last_arrival  [NUM_CORES];
   int       first_count   [NUM_CORES];
@@ -200,27 +216,67 @@ module rognac_sce_tb;
   int     since_release = 1000;
   bit     settled       = 0;
 
+  logic   [5:0]   ports_sampled;
+  logic   [127:0] out_flit_sampled;
+  logic   [5:0]   done_sampled;
+  logic   [2:0]   error_sampled;
+  bit             axi_rise_seen = 0;
+  longint         rst_fall_edge = 0;
+  longint         rst_rise_edge = 0;
+
   always @(negedge clk) begin
-    irq_sampled     = irq;
-    phase_sampled   = axi_clk_phase;
-    rst_sampled     = rst_n;
-    axi_rst_sampled = axi_rst_n;
+    irq_sampled      = irq;
+    phase_sampled    = axi_clk_phase;
+    rst_sampled      = rst_n;
+    axi_rst_sampled  = axi_rst_n;
+    ports_sampled    = {noc_in_credit, noc_out_valid, noc_out_head, noc_out_tail, irq, axi_clk_phase};
+    out_flit_sampled = noc_out_flit;
+    done_sampled     = dut.job_done;
+    error_sampled    = {dut.overflow, dut.packet_error, |dut.job_error};
+  end
+
+  always @(posedge dut.clk_axi) axi_rise_seen = 1;
+
+  // clk_axi edges while rst_n is held and right after its release
+  always @(negedge clk) begin
+    if (axi_rise_seen) begin
+      axi_rise_seen = 0;
+      if (rst_low_count > 0 && cycle - rst_fall_edge > RST_LAST_AXI_EDGE)
+        fail($sformatf("clk_axi rose at F+%0d with rst_n held", cycle - rst_fall_edge));
+      if (rst_low_count == 0 && rst_rise_edge > 0 && cycle - rst_rise_edge < RELEASE_AXI_EDGE)
+        fail($sformatf("clk_axi rose at E0+%0d", cycle - rst_rise_edge));
+    end
   end
 
   always @(posedge clk) begin
+    bit rst_was_low;
     cycle++;
     phase_at[cycle] = phase_sampled;
+    irq_at[cycle]   = irq_sampled;
     if (phase_at.exists(cycle - 4096)) phase_at.delete(cycle - 4096);
+    if (irq_at.exists(cycle - 4096)) irq_at.delete(cycle - 4096);
+    foreach (done_sampled[core]) if (done_sampled[core] === 1'b1) done_edge[core] = cycle;
+    foreach (error_sampled[source]) if (error_sampled[source] === 1'b1) error_edge[source] = cycle;
 
+    rst_was_low = (rst_low_count > 0);
     if (rst_sampled !== 1'b1) begin
       rst_low_count++;
+      if (rst_low_count == 1) rst_fall_edge = cycle;
       since_release = -1;
       if (rst_low_count >= 6) settled = 1;
     end else begin
+      if (rst_low_count > 0) rst_rise_edge = cycle;
       rst_low_count = 0;
       since_release++;
     end
     axi_low_count = (axi_rst_sampled === 1'b1) ? 0 : axi_low_count + 1;
+
+    // Ports after the edge before this one, while rst_n is held
+    if (rst_was_low && cycle - 1 - rst_fall_edge >= RST_PORTS_LOW) begin
+      if (ports_sampled !== 6'd0 || out_flit_sampled !== '0)
+        fail($sformatf("at F+%0d credit, out valid, head, tail, irq, phase = %b, out flit %h",
+                       cycle - 1 - rst_fall_edge, ports_sampled, out_flit_sampled));
+    end
 
     // axi_clk_phase around E0 and during rst_n
     if (rst_low_count >= 6 && phase_sampled !== 1'b0)
@@ -233,7 +289,8 @@ module rognac_sce_tb;
     // irq is gated by IRQ_ENABLE, which axi_rst_n clears
     if (settled) begin
       if ($isunknown(irq_sampled)) fail("irq unknown");
-      if (axi_low_count >= 4 && irq_sampled !== 1'b0) fail("irq high during axi_rst_n");
+      if (axi_low_count >= AXI_IRQ_LOW + 2 && irq_sampled !== 1'b0)
+        fail($sformatf("irq high at S+%0d of axi_rst_n", axi_low_count - 2));
       if (irq_sampled === 1'b1 && !irq_previous && irq_rise_cycle < 0) irq_rise_cycle = cycle;
       irq_previous = (irq_sampled === 1'b1);
     end
@@ -1423,6 +1480,505 @@ module rognac_sce_tb;
     check_registers();
   endtask
 
+  // -----------------------------------------------------------------
+  // axi_rst_n around a scale write, with jobs on every core
+  // -----------------------------------------------------------------
+  // The write waits with wvalid low until the clk_axi edge after the
+  // next one, so its handshake edge is known before axi_rst_n falls.
+  // With apply_reset, the first low sample of axi_rst_n falls at the
+  // handshake edge plus point.
+  task automatic held_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                            int latency, int point, bit apply_reset,
+                            output longint release_edge, output bit done);
+    longint handshake;
+    longint first_low;
+    done = 0;
+    u_axi.hold_wvalid = 1;
+    fork
+      u_axi.write(address, data, strobe, done);
+      begin
+        wait (s_axi_awvalid === 1'b1);
+        step();
+        while (!phase_at[cycle]) step();
+        step();
+        step();
+        @(negedge clk);
+        u_axi.hold_wvalid = 0;
+        release_edge = cycle + 2;
+        handshake    = release_edge + latency;
+        first_low    = handshake + point;
+        if (apply_reset) begin
+          if (first_low - 2 < cycle) fail($sformatf("bench: axi_rst_n point %0d out of reach", point));
+          while (cycle < first_low - 2) step();
+          pulse_reset(0, 1, 8);
+        end
+      end
+    join
+    u_axi.hold_wvalid = 0;
+  endtask
+
+  function automatic logic [21:0] merge_scale(logic [21:0] old_value, logic [31:0] data,
+                                              logic [3:0] strobe);
+    logic [21:0] mask;
+    for (int b = 0; b < 22; b++) mask[b] = strobe[b / 8];
+    return (old_value & ~mask) | (data[21:0] & mask);
+  endfunction
+
+  // New bytes differ from the old ones, and the shift stays in a range
+  // that leaves requantized results unsaturated
+  function automatic logic [31:0] scale_data(logic [21:0] old_value);
+    logic [5:0] shift = 6'($urandom_range(27, 23));
+    if (shift == old_value[21:16]) shift = (shift == 27) ? 6'd23 : shift + 1;
+    return {10'($urandom), shift, old_value[15:8] ^ 8'($urandom_range(255, 1)),
+            old_value[7:0] ^ 8'($urandom_range(255, 1))};
+  endfunction
+
+  task automatic check_scale_table(string after);
+    logic [31:0] value;
+    for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
+      reg_read(12'(REG_SCALE + 4 * ch), value);
+      if (value !== {10'd0, model.scale_mem[ch]}) begin
+        fail($sformatf("SCALE%0d reads %h after %s, expected %h", ch, value, after,
+                       model.scale_mem[ch]));
+        model.scale_mem[ch] = value[21:0];
+      end
+    end
+  endtask
+
+  // The master drops its valids in the cycle in which axi_rst_n falls and
+  // drives another address and data, while awready is high for the write
+  // it held. Point 0 puts that awready at S, point -1 at S+1. Neither the
+  // held write nor the bus contents may take effect or get a response.
+  task automatic pin_reset_trial(int channel, int point, bit to_status, int latency,
+                                 output int ready_edge);
+    int          other   = (channel + 17) % NUM_CHANNELS;
+    logic [11:0] address = 12'(REG_SCALE + 4 * channel);
+    logic [31:0] data    = scale_data(model.scale_mem[channel]);
+    string       trial;
+    longint      release_edge;
+    longint      first_low;
+    bit          done;
+    bit          watching = 1;
+    int          responses = 0;
+
+    u_axi.pin_address  = to_status ? REG_IRQ_STATUS : 12'(REG_SCALE + 4 * other);
+    u_axi.pin_data     = to_status ? 32'h3F : scale_data(model.scale_mem[other]);
+    u_axi.reset_at_pin = 1;
+    trial = $sformatf("axi_rst_n at the pin, point %0d, write to SCALE%0d, bus %h = %h",
+                      point, channel, u_axi.pin_address, u_axi.pin_data);
+    ready_edge = -1;
+    if (to_status && model.irq_status == 0) fail("bench: IRQ_STATUS clear before a pin reset");
+
+    fork
+      begin
+        held_write(address, data, 4'hF, latency, point, 1, release_edge, done);
+        wait_cycles(16);
+        watching = 0;
+      end
+
+      // Bus before every edge from S on
+      begin
+        wait (axi_rst_n === 1'b0);
+        first_low = cycle + 1;
+        while (watching) begin
+          @(negedge clk);
+          if (axi_clk_phase === 1'b1 && s_axi_awready === 1'b1 && cycle + 1 - first_low <= 1 &&
+              s_axi_awvalid === 1'b0 && s_axi_wvalid === 1'b0)
+            ready_edge = int'(cycle + 1 - first_low);
+          if (s_axi_bvalid !== 1'b0) responses++;
+        end
+      end
+    join
+    u_axi.reset_at_pin = 0;
+
+    if (done) fail({trial, ": the held write completed"});
+    if (ready_edge != -point)
+      fail($sformatf("bench: %s, awready with the valids low not found at S+%0d", trial, -point));
+    if (responses != 0)
+      fail($sformatf("%s: bvalid high at %0d edges", trial, responses));
+    wait_quiet();
+    check_scale_table(trial);
+    check_registers();
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+
+    // A job on every core sets IRQ_STATUS again for the next trial
+    send_rows(6'h3F, 1);
+    send_job(make_job(6'h3F, 0, 0, 1, 1, channel / 4));
+    wait_quiet();
+  endtask
+
+  task automatic test_axi_reset();
+    int          channels[4] = '{3, 22, 45, 63};
+    logic [3:0]  strobes[4]  = '{4'hF, 4'b0011, 4'b0100, 4'b0101};
+    int          latency;
+    int          kept    = 0;
+    int          dropped = 0;
+    bit          point_parity[2] = '{0, 0};
+    int          pin_edges[2]    = '{0, 0};
+    longint      release_edge;
+    bit          done;
+
+    bring_up(23, 27);
+    load_weights(6'h3F, 0, 64);
+    load_perm(6'h3F, 0);
+    small_job();
+    wait_quiet();
+
+    // Handshake edge relative to the wvalid release
+    held_write(REG_SCALE + 4 * 9, {10'd0, model.scale_mem[9]}, 4'hF, 0, 0, 0, release_edge, done);
+    latency = int'(u_axi.write_accept_cycle - release_edge);
+    $display("BENCH scale write handshake %0d cycles after the wvalid release", latency);
+    if (!done || latency < 2) fail("bench: calibration write failed");
+
+    // The master's own reset waits until S+3, so the held write stays up
+    // at every edge at which awready can be high and the block alone decides
+    u_axi.reset_lag = AXI_CLEAR;
+    foreach (channels[i])
+      for (int point = -4; point <= 3; point++) begin
+        int          channel   = channels[i];
+        int          group     = channel / 4;
+        int          busy      = (group < 8) ? 10 : 2;
+        logic [11:0] address   = 12'(REG_SCALE + 4 * channel);
+        logic [21:0] old_value = model.scale_mem[channel];
+        logic [31:0] data      = scale_data(old_value);
+        logic [21:0] new_value = merge_scale(old_value, data, strobes[i]);
+        logic [21:0] want      = (point < -AXI_LAST_WRITE) ? old_value : new_value;
+        logic [31:0] value;
+
+        // A job on every core that reads other groups, and the next row streaming in
+        send_rows(6'h3F, 1);
+        send_job(make_job(6'h3F, 0, 0, 1, 2, busy));
+        send_rows(6'h3F, 1);
+        wait_results(0, model.results[0] + 16);
+        if (irq_sampled !== 1'b1) fail("irq low before axi_rst_n with done bits enabled");
+
+        held_write(address, data, strobes[i], latency, point, 1, release_edge, done);
+        point_parity[phase_at.exists(release_edge + latency + point) ?
+                     phase_at[release_edge + latency + point] : 0] = 1;
+        wait_cycles(12);
+        reg_check(REG_IRQ_ENABLE);
+        wait_quiet();
+
+        // Whole table
+        for (int ch = 0; ch < NUM_CHANNELS; ch++) begin
+          reg_read(12'(REG_SCALE + 4 * ch), value);
+          if (ch != channel) begin
+            if (value !== {10'd0, model.scale_mem[ch]})
+              fail($sformatf("SCALE%0d reads %h after axi_rst_n at point %0d of a write to SCALE%0d, expected %h",
+                             ch, value, point, channel, model.scale_mem[ch]));
+          end else begin
+            if (value === {10'd0, want}) begin
+              if (want == new_value) kept++;
+              else dropped++;
+            end else if (value === {10'd0, old_value} || value === {10'd0, new_value})
+              fail($sformatf("SCALE%0d strobe %b with axi_rst_n at point %0d: write %s, expected %s",
+                             channel, strobes[i], point,
+                             (value === {10'd0, old_value}) ? "dropped" : "taken",
+                             (want == new_value) ? "taken" : "dropped"));
+            else
+              fail($sformatf("SCALE%0d strobe %b with axi_rst_n at point %0d reads %h, old %h, new %h",
+                             channel, strobes[i], point, value, old_value, new_value));
+            model.scale_mem[ch] = value[21:0];
+          end
+        end
+
+        // Results after it requantize with the table read back
+        reg_write(REG_IRQ_ENABLE, 32'h7F);
+        send_job(make_job(6'h3F, 0, 0, 1, 1, group));
+        wait_quiet();
+      end
+    $display("BENCH scale writes taken %0d, dropped %0d, reset points on clk_axi edges %b, between %b",
+             kept, dropped, point_parity[1], point_parity[0]);
+
+    u_axi.reset_lag = 0;
+
+    // Valids dropped at the pin, awready at S and at S+1
+    foreach (channels[i])
+      for (int point = -1; point <= 0; point++) begin
+        int ready_edge;
+        pin_reset_trial(channels[i], point, i % 2, latency, ready_edge);
+        if (ready_edge >= 0) pin_edges[ready_edge]++;
+      end
+    $display("BENCH pin resets with awready at S %0d, at S+1 %0d", pin_edges[0], pin_edges[1]);
+    if (pin_edges[0] == 0 || pin_edges[1] == 0) fail("bench: pin resets on one divider phase only");
+    check_registers();
+  endtask
+
+  // -----------------------------------------------------------------
+  // W1C writes against new events
+  // -----------------------------------------------------------------
+  // The sources are the job done of core 0, a rejected descriptor and a
+  // NoC packet error. The delays from a trigger to the event edge E and
+  // from a call to the handshake edge W are measured first, then each
+  // trial aims at one distance E - W and is judged on the one it got.
+  localparam int W1C_FIRST = -1;
+  localparam int W1C_LAST  = 2;
+
+  int w1c_covered [3][W1C_LAST - W1C_FIRST + 1];
+  int event_delay [3];
+  int write_delay;
+  int read_delay;
+
+  function automatic string from_w(longint distance);
+    return (distance < 0) ? $sformatf("W-%0d", -distance) : $sformatf("W+%0d", distance);
+  endfunction
+
+  task automatic wait_until(longint at);
+    if (at < cycle) fail($sformatf("bench: cycle %0d already passed", at));
+    while (cycle < at) step();
+  endtask
+
+  // First clk_axi edge a transfer called now can use
+  function automatic longint start_edge(longint called);
+    return phase_at[called + 1] ? called + 1 : called + 2;
+  endfunction
+
+  task automatic raise_error(int source);
+    if (source == 1) u_router.push(1, 1, job_flit(make_job(6'h01, 1, 0, 0, 1, 0)));
+    else             u_router.push(1, 1, head_flit(3'd5, 6'h01, 9'd0));
+  endtask
+
+  task automatic start_core_job(output longint anchor);
+    longint packets = u_router.packets_received;
+    send_rows(6'h01, 1);
+    send_job(make_job(6'h01, 0, 0, 1, 1, 0));
+    while (u_router.packets_received < packets + 15) @(posedge clk);
+    step();
+    anchor = cycle;
+  endtask
+
+  task automatic quiet_status();
+    clear_irq_status();
+    wait_cycles(4);
+    if (irq_sampled !== 1'b0) fail("bench: irq high before a W1C trial");
+  endtask
+
+  task automatic w1c_calibrate();
+    longint      called;
+    longint      anchor;
+    logic [31:0] value;
+    bit          done;
+
+    quiet_status();
+    called = cycle;
+    u_axi.write(REG_ERROR, 32'h0, 4'hF, done);
+    write_delay = int'(u_axi.write_accept_cycle - start_edge(called));
+    called = cycle;
+    u_axi.read(REG_ERROR, value, done);
+    read_delay = int'(u_axi.read_accept_cycle - start_edge(called));
+
+    start_core_job(anchor);
+    wait_quiet();
+    event_delay[0] = int'(done_edge[0] - anchor);
+    for (int source = 1; source < 3; source++) begin
+      quiet_status();
+      called = cycle;
+      raise_error(source);
+      wait_cycles(40);
+      event_delay[source] = int'(error_edge[source - 1] - called);
+      model.error_flags[source - 1] = 1;
+    end
+    $display("BENCH W1C delays: write %0d, read %0d, events %0d %0d %0d", write_delay, read_delay,
+             event_delay[0], event_delay[1], event_delay[2]);
+    quiet_status();
+  endtask
+
+  // Write aimed at W, with a read whose address handshake is at W+2
+  task automatic w1c_write(logic [11:0] address, logic [31:0] data, longint aim,
+                           output longint handshake, output logic [31:0] value,
+                           output longint read_handshake);
+    fork
+      begin
+        bit done;
+        wait_until(aim - write_delay - 1);
+        u_axi.write(address, data, 4'hF, done);
+        if (!done) fail($sformatf("W1C write to %h dropped", address));
+        handshake = u_axi.write_accept_cycle;
+      end
+      begin
+        bit done;
+        wait_until(aim + W1C_IRQ_LOW - read_delay - 1);
+        u_axi.read(address, value, done);
+        read_handshake = u_axi.read_accept_cycle;
+      end
+    join
+  endtask
+
+  // State, irq and read-back against the rule for the distance obtained
+  task automatic w1c_judge(int source, longint event_edge, longint handshake, logic [31:0] early,
+                           longint read_handshake, string name);
+    longint      distance = event_edge - handshake;
+    bit          kept     = distance >= 0;
+    logic [11:0] address  = (source == 0) ? REG_IRQ_STATUS : REG_ERROR;
+    int          position = (source == 0) ? 0 : source - 1;
+    logic [31:0] value;
+
+    if (distance >= W1C_FIRST && distance <= W1C_LAST) w1c_covered[source][distance - W1C_FIRST]++;
+    if (cycle < handshake + 14) wait_until(handshake + 14);
+    if (kept) begin
+      for (longint at = event_edge + 1; at <= handshake + 12; at++)
+        if (irq_at.exists(at + 1) && irq_at[at + 1] !== 1'b1) begin
+          fail($sformatf("%s at %s: irq low at %s", name, from_w(distance), from_w(at - handshake)));
+          break;
+        end
+    end else begin
+      if (irq_at[handshake + W1C_IRQ_LOW] !== 1'b1)
+        fail($sformatf("%s at %s: irq low before W+%0d", name, from_w(distance), W1C_IRQ_LOW));
+      for (longint at = handshake + W1C_IRQ_LOW; at <= handshake + 12; at++)
+        if (irq_at[at + 1] !== 1'b0) begin
+          fail($sformatf("%s at %s: irq high at %s after the clear", name, from_w(distance),
+                         from_w(at - handshake)));
+          break;
+        end
+    end
+
+    // The first read that must see the clear, then a late one
+    if (read_handshake != handshake + W1C_IRQ_LOW)
+      fail($sformatf("bench: read handshake at %s, not at W+%0d", from_w(read_handshake - handshake),
+                     W1C_IRQ_LOW));
+    else if (distance < W1C_IRQ_LOW && early[position] !== kept)
+      fail($sformatf("%s at %s: read at W+%0d gives %h", name, from_w(distance), W1C_IRQ_LOW, early));
+    reg_read(address, value);
+    if (value[position] !== kept)
+      fail($sformatf("%s at %s: bit reads %b after the W1C write", name, from_w(distance),
+                     value[position]));
+  endtask
+
+  task automatic w1c_job_trial(int target, bit shift);
+    longint      anchor;
+    longint      handshake;
+    longint      read_handshake;
+    logic [31:0] early;
+
+    quiet_status();
+    if (shift) step();
+    start_core_job(anchor);
+    w1c_write(REG_IRQ_STATUS, 32'h1, anchor + event_delay[0] - target, handshake, early,
+              read_handshake);
+    wait_quiet();
+    wait_cycles(4);
+    if (done_edge[0] <= anchor) fail("bench: no job done event seen");
+    else w1c_judge(0, done_edge[0], handshake, early, read_handshake, "job done");
+    model.irq_status[0] = 1;
+  endtask
+
+  task automatic w1c_error_trial(int source, int target, bit shift);
+    longint      trigger;
+    longint      handshake;
+    longint      read_handshake;
+    logic [31:0] early;
+    string       name = (source == 1) ? "rejected descriptor" : "packet error";
+
+    quiet_status();
+    if (shift) step();
+    trigger = cycle + 12;
+    fork
+      w1c_write(REG_ERROR, 32'(1 << (source - 1)), trigger + event_delay[source] - target,
+                handshake, early, read_handshake);
+      begin
+        wait_until(trigger);
+        raise_error(source);
+      end
+    join
+    wait_cycles(40);
+    if (error_edge[source - 1] <= trigger) fail($sformatf("bench: no %s event seen", name));
+    else w1c_judge(source, error_edge[source - 1], handshake, early, read_handshake, name);
+    model.error_flags[source - 1] = 1;
+  endtask
+
+  task automatic test_w1c();
+    bit parity_seen[2] = '{0, 0};
+
+    bring_up(20, 25);
+    load_weights(6'h3F, 0, 4);
+    load_perm(6'h3F, 0);
+    foreach (w1c_covered[source, distance]) w1c_covered[source][distance] = 0;
+    w1c_calibrate();
+
+    // Each distance from both clk phases
+    for (int target = W1C_FIRST - 2; target <= W1C_LAST + 1; target++)
+      for (int shift = 0; shift < 2; shift++) begin
+        w1c_job_trial(target, shift);
+        parity_seen[phase_at[done_edge[0]]] = 1;
+        for (int source = 1; source < 3; source++) w1c_error_trial(source, target, shift);
+      end
+    clear_irq_status();
+
+    for (int source = 0; source < 3; source++) begin
+      string text = "";
+      for (int distance = W1C_FIRST; distance <= W1C_LAST; distance++) begin
+        text = {text, $sformatf(" %s:%0d", from_w(distance), w1c_covered[source][distance - W1C_FIRST])};
+        if (w1c_covered[source][distance - W1C_FIRST] == 0)
+          fail($sformatf("bench: source %0d never placed at %s", source, from_w(distance)));
+      end
+      $display("BENCH W1C source %0d events%s", source, text);
+    end
+    if (!parity_seen[0] || !parity_seen[1]) fail("bench: job done events on one clk phase only");
+    check_registers();
+  endtask
+
+  // -----------------------------------------------------------------
+  // rst_n of the minimum length with the NoC output held
+  // -----------------------------------------------------------------
+  // rst_n falls 0 to 15 cycles after the out-credits stop, so the
+  // collector's side buffer is caught both filling and full.
+  task automatic test_reset_hold();
+    int held = 0;
+
+    bring_up(24, 27);
+    load_weights(6'h3F, 0, 64);
+    load_perm(6'h3F, 0);
+    for (int point = 0; point < 16; point++) begin
+      logic [5:0] mask   = 6'($urandom_range(63, 1));
+      int         groups = $urandom_range(4, 1);
+      longint     flits  = u_router.out_flits + $urandom_range(24, 2);
+      int         waited = 0;
+      logic [2:0] side;
+
+      // Random traffic and credits, then the output held
+      u_router.send_gap_percent   = $urandom_range(40);
+      u_router.credit_gap_percent = $urandom_range(70);
+      u_router.out_depth          = $urandom_range(8, 1);
+      send_rows(mask, 1);
+      send_job(make_job(mask, 0, 0, 1, groups, $urandom_range(16 - groups)));
+      while (u_router.out_flits < flits && waited < 4000) begin
+        step();
+        waited++;
+      end
+      u_router.credit_gap_percent = 100;
+      wait_cycles(point);
+
+      // Side buffer just before the collector's reset at F+2
+      fork
+        pulse_reset(1, 0, 8);
+        begin
+          longint called = cycle;
+          while (cycle < called + 3) step();
+          @(negedge clk);
+          side = dut.u_collect.side_valid;
+        end
+      join
+      if (side != 0) held++;
+
+      // Nothing may leave before the next job
+      wait_cycles(24);
+      u_router.send_gap_percent   = 0;
+      u_router.credit_gap_percent = 0;
+      u_router.out_depth          = 8;
+      wait_cycles(64);
+      if (u_router.out_flits != 0)
+        fail($sformatf("%0d out-flits left after rst_n at point %0d before any job",
+                       u_router.out_flits, point));
+      send_rows(6'h3F, 1);
+      send_job(make_job(6'h3F, 0, 0, 1, 2, $urandom_range(14)));
+      wait_quiet();
+    end
+    $display("BENCH side buffer held a result at %0d of 16 resets", held);
+    if (held == 0) fail("bench: the side buffer never held a result at rst_n");
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+    check_registers();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1432,19 +1988,22 @@ module rognac_sce_tb;
     $display("BENCH %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "workload":  test_workload();
-      "linebuf":   test_linebuf();
-      "ordering":  test_ordering();
-      "dbuf":      test_dbuf();
-      "pointwise": test_pointwise();
-      "credits":   test_credits();
-      "resets":    test_resets();
-      "parity":    test_parity();
-      "requant":   test_requant();
-      "stride2":   test_stride2();
-      "registers": test_registers();
-      "stream":    test_stream();
-      default:     fail({"unknown test ", test_name});
+      "workload":   test_workload();
+      "linebuf":    test_linebuf();
+      "ordering":   test_ordering();
+      "dbuf":       test_dbuf();
+      "pointwise":  test_pointwise();
+      "credits":    test_credits();
+      "resets":     test_resets();
+      "parity":     test_parity();
+      "requant":    test_requant();
+      "stride2":    test_stride2();
+      "registers":  test_registers();
+      "stream":     test_stream();
+      "axi_reset":  test_axi_reset();
+      "w1c":        test_w1c();
+      "reset_hold": test_reset_hold();
+      default:      fail({"unknown test ", test_name});
     endcase
 
     finish_run();

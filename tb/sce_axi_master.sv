@@ -2,7 +2,9 @@
 // sce_axi_master.sv  AXI4-Lite master on clk and the phase port
 // ===================================================================
 
-module sce_axi_master (
+module sce_axi_master #(
+  parameter int CLEAR_EDGE = 3
+) (
   input  logic        clk,
   input  logic        axi_rst_n,
   input  logic        axi_clk_phase,
@@ -97,11 +99,13 @@ module sce_axi_master (
   // =================================================================
   // Reset and protocol monitor
   // =================================================================
+  // The slave clears its outputs CLEAR_EDGE edges after the first edge
+  // that samples axi_rst_n low
   always @(posedge clk) begin
     cycle++;
     if (reset_n !== 1'b1) begin
       low_count++;
-      if (low_count >= 2) begin
+      if (low_count >= CLEAR_EDGE + 2) begin
         settled = 1;
         if ({awready, wready, arready, bvalid, rvalid} !== 5'b0)
           error("AXI ready or response valid high during axi_rst_n");
@@ -122,13 +126,35 @@ module sce_axi_master (
     end
   end
 
-  // Synchronous reset of the master
+  // Synchronous reset of the master, reset_lag edges after the first
+  // low sample
+  int reset_lag = 0;
+
   always @(posedge clk) begin
     #(DRIVE_DELAY);
-    if (reset_n !== 1'b1) begin
+    if (low_count > reset_lag) begin
       s_axi_awvalid = 0;
       s_axi_wvalid  = 0;
       s_axi_arvalid = 0;
+    end
+  end
+
+  // Reset at the pin, with other address and data on the bus. The
+  // valids drop a little after the pin, so that a transfer woken at the
+  // same edge cannot raise one again.
+  bit          reset_at_pin = 0;
+  logic [11:0] pin_address;
+  logic [31:0] pin_data;
+
+  always @(negedge axi_rst_n) begin
+    if (reset_at_pin) begin
+      #(DRIVE_DELAY / 2);
+      s_axi_awvalid = 0;
+      s_axi_wvalid  = 0;
+      s_axi_arvalid = 0;
+      s_axi_awaddr  = pin_address;
+      s_axi_wdata   = pin_data;
+      s_axi_wstrb   = 4'hF;
     end
   end
 
@@ -190,6 +216,7 @@ module sce_axi_master (
       if (reset_n !== 1'b1) return;
       if (phase !== 1'b1) continue;
       if (awready === 1'b1 && s_axi_wvalid) break;
+      s_axi_wvalid = !hold_wvalid;
       if (++edges > TIMEOUT_EDGES) begin
         error($sformatf("write to %h never accepted", address));
         s_axi_awvalid = 0;
