@@ -218,8 +218,8 @@ module rognac_sce_tb;
 
   logic   [5:0]   ports_sampled;
   logic   [127:0] out_flit_sampled;
-  logic   [5:0]   done_sampled;
-  logic   [2:0]   error_sampled;
+  bit             irq_was_high = 0;
+  int             job_end_sampled = -1;
   bit             axi_rise_seen = 0;
   longint         rst_fall_edge = 0;
   longint         rst_rise_edge = 0;
@@ -231,11 +231,15 @@ module rognac_sce_tb;
     axi_rst_sampled  = axi_rst_n;
     ports_sampled    = {noc_in_credit, noc_out_valid, noc_out_head, noc_out_tail, irq, axi_clk_phase};
     out_flit_sampled = noc_out_flit;
-    done_sampled     = dut.job_done;
-    error_sampled    = {dut.overflow, dut.packet_error, |dut.job_error};
+    job_end_sampled  = -1;
+    if (noc_out_valid === 1'b1 && noc_out_head === 1'b0 && noc_out_tail === 1'b1 &&
+        u_router.head_pending && u_router.pending_head[29] === 1'b1)
+      job_end_sampled = int'(u_router.pending_head[2:0]);
   end
 
-  always @(posedge dut.clk_axi) axi_rise_seen = 1;
+  // clk_axi rises at the end of every clk cycle in which axi_clk_phase is
+  // high, so the bench tells its edges from the port
+  always @(posedge clk) if (phase_sampled === 1'b1) axi_rise_seen = 1;
 
   // clk_axi edges while rst_n is held and right after its release
   always @(negedge clk) begin
@@ -255,8 +259,15 @@ module rognac_sce_tb;
     irq_at[cycle]   = irq_sampled;
     if (phase_at.exists(cycle - 4096)) phase_at.delete(cycle - 4096);
     if (irq_at.exists(cycle - 4096)) irq_at.delete(cycle - 4096);
-    foreach (done_sampled[core]) if (done_sampled[core] === 1'b1) done_edge[core] = cycle;
-    foreach (error_sampled[source]) if (error_sampled[source] === 1'b1) error_edge[source] = cycle;
+    // A job's done flag sets at the edge at which the router takes the
+    // job's last data flit. An error flag set at edge E raises irq at
+    // E+1, seen here at E+2; the W1C trials start with every flag clear,
+    // so the first rise after a trigger dates the error from the ports.
+    if (job_end_sampled >= 0 && job_end_sampled < NUM_CORES) done_edge[job_end_sampled] = cycle;
+    if (irq_sampled === 1'b1 && !irq_was_high) begin
+      foreach (error_edge[source]) error_edge[source] = cycle - 2;
+    end
+    irq_was_high = (irq_sampled === 1'b1);
 
     rst_was_low = (rst_low_count > 0);
     if (rst_sampled !== 1'b1) begin
@@ -1558,7 +1569,7 @@ module rognac_sce_tb;
     longint      release_edge;
     longint      first_low;
     bit          done;
-    bit          watching = 1;
+    bit          watching  = 1;
     int          responses = 0;
 
     u_axi.pin_address  = to_status ? REG_IRQ_STATUS : 12'(REG_SCALE + 4 * other);
@@ -1933,8 +1944,6 @@ module rognac_sce_tb;
       int         groups = $urandom_range(4, 1);
       longint     flits  = u_router.out_flits + $urandom_range(24, 2);
       int         waited = 0;
-      logic [2:0] side;
-
       // Random traffic and credits, then the output held
       u_router.send_gap_percent   = $urandom_range(40);
       u_router.credit_gap_percent = $urandom_range(70);
@@ -1948,17 +1957,10 @@ module rognac_sce_tb;
       u_router.credit_gap_percent = 100;
       wait_cycles(point);
 
-      // Side buffer just before the collector's reset at F+2
-      fork
-        pulse_reset(1, 0, 8);
-        begin
-          longint called = cycle;
-          while (cycle < called + 3) step();
-          @(negedge clk);
-          side = dut.u_collect.side_valid;
-        end
-      join
-      if (side != 0) held++;
+      // Results still behind the held output: the job's last packet has
+      // not left yet
+      if (u_router.received_head.size() == 0 || u_router.received_head[$][29] !== 1'b1) held++;
+      pulse_reset(1, 0, 8);
 
       // Nothing may leave before the next job
       wait_cycles(24);
@@ -1973,8 +1975,8 @@ module rognac_sce_tb;
       send_job(make_job(6'h3F, 0, 0, 1, 2, $urandom_range(14)));
       wait_quiet();
     end
-    $display("BENCH side buffer held a result at %0d of 16 resets", held);
-    if (held == 0) fail("bench: the side buffer never held a result at rst_n");
+    $display("BENCH output held before the job's last packet at %0d of 16 resets", held);
+    if (held == 0) fail("bench: no reset came while results waited for the output");
     reg_write(REG_IRQ_ENABLE, 32'h7F);
     check_registers();
   endtask

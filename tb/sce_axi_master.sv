@@ -158,7 +158,9 @@ module sce_axi_master #(
     end
   end
 
-  // The slave may accept from the third clk_axi edge after release
+  // The slave can take a request from the third clk_axi edge after
+  // release, which happens when axi_rst_n rises before rst_n. A reset of
+  // axi_rst_n alone gives the fourth or the fifth edge.
   task automatic check_edge();
     if (edges_since_release < 3 &&
         {awready, wready, arready, bvalid, rvalid} !== 5'b0)
