@@ -26,6 +26,7 @@ t02     top       ff31074     eco       +11.9 S        0 S         +4.5 S       
 t03     top       6783f9a     sign-off  +11.9 S        0 S         +4.5 S       0      none         8,424 / 105,310
 t04     top       1df2a53     sign-off  +6.5 S         0 S         +0.7 S       0      none         8,297 / 105,020
 t05     top       c99a0c4     eco       +0.45          0           +2.76        0      none         see record
+r01     sce_core  54665b9     sign-off  +57.8 S        0 S         +12.0 S      0      none         clean build of 4d1af6d
 ======  ========  ==========  ========  =============  ==========  ===========  =====  ===========  ==========================
 
 The records are:
@@ -41,6 +42,10 @@ The records are:
 * t03: ``top-03-ir.rst`` (whole run: 24 pass, drc, ir open)
 * t04: ``top-04-grid.rst`` (grid rebuilt; whole run at commit d4b9ee7:
   SIGNOFF PASS)
+* r01: ``make signoff`` from a clean checkout (layouts built empty at
+  4d1af6d, sign-off and own checks at 54665b9): SIGNOFF PASS for
+  sce_core (``excerpts/sce_core-signoff.txt``), all own checks pass; the
+  top was left out by SIGNOFF_LEVELS and is not signed off in this run
 * t05: ``top-05-closure.rst`` (RTL of the reset and W1C changes, clock
   balance, final report as sign-off times it, placement by wire length;
   slack from the final report, which reads as sign-off does)

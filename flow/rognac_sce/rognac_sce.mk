@@ -3,6 +3,7 @@
 # ===================================================================
 
 TOP_BUILD  := $(BUILD)/rognac_sce
+SIGNOFF_LEVELS += rognac_sce
 TOP_SYNTH  := $(TOP_BUILD)/synth
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_ORFS   := $(TOP_BUILD)/orfs

@@ -12,92 +12,95 @@ retires 32 nonzero INT8 MACs per cycle.
 ![Routed top: six cores in two rows of three under the north band](doc/images/rognac_sce.png)
 
 The picture is made by `make readme-picture` (flow/rognac_sce/picture.tcl)
-from the routed top of run t04.
+from the routed top of run t05 (flow of commit c99a0c4), the layout of run r01.
 
 ## Status
 
-**Both levels are signed off by the sign-off command: `sce_core` and
-`rognac_sce` each gave SIGNOFF PASS in a whole recorded run** (runs c04
-at commit 1df2a53 and t04 at commit d4b9ee7, excerpts in runs/excerpts/).
-Two of the project's own scripts still miss, and both rows stand in
-`signoff/pending`: the flow's own post-ECO report of the top (-4.9 ps
-setup) and flat setup across the hierarchy (-5.2 ps), both at the NoC
-input registers, where sign-off reads +6.5 ps. Under the rule that the
-design is signed off when sign-off passes at every level and those
-scripts pass, the top is therefore not yet fully closed. Hand-off views
-are built from this routed top. A clean build of commit 37f272b (`.ci/run`
-in a fresh clone, 23 minutes, passed) gave routed DEFs byte-identical to
-the signed-off ones at both levels. `make signoff` itself was not run
-from a clean checkout; the recorded runs read the incremental build.
+**Not signed off at this commit.** `make signoff` was run from a clean
+checkout (layouts built with an empty build folder at commit 4d1af6d;
+sign-off and the own checks rerun at commit 54665b9 on those layouts,
+after a bench-only change). It gave **SIGNOFF PASS for `sce_core`** (27
+checks, the die-area goal in) and every project check passed (14 of 14
+targets, 8 of 8 flow checks, strict). The top level was not signed off
+in that run: `make signoff` listed only the core in `SIGNOFF_LEVELS`,
+an error fixed in the commit after it. The top's routed layout of that
+run was read by sign-off's `slack`, `electrical` and `clocks` checks
+only (`--only`, layout of commit c99a0c4, same flow): setup +0.45 ps,
+hold +1.69 ps, all pass. Its whole sign-off run is the first open item.
+The last whole top sign-off (SIGNOFF PASS, run t04) was on the RTL
+before the reset change.
 
 The targets of the specification against the measured results are given
-below. Figures come from the sign-off command unless the source says
-otherwise. The core's are from run c04 (layout of commit 636651f, bench
-of commit 0b935a2), the top's from run t04 (flow of commit 1df2a53).
-Flat timing comes from scripts/check_targets.py at commit 37f272b.
+below. Core figures come from the clean-checkout sign-off run (r01, commit
+54665b9). Top figures are from the final report of run t05 (flow of
+commit c99a0c4, timed as sign-off times it) and sign-off `--only` where
+marked; the IR, DRC and mutant figures of the top are still those of
+run t04, on the RTL before the reset change.
 
 | Target | Limit | Core `sce_core` | Top `rognac_sce` | Source |
 |---|---|---|---|---|
-| Setup, every mode and corner | >= 0 | +57.8 ps | +6.5 ps | sign-off `slack` |
-| Hold, every mode and corner | >= 0 | +12.0 ps | +0.7 ps | sign-off `slack` |
-| Static IR drop per rail | 1.5% per level | 0.85% | 1.09% (VDD), 0.81% (VSS) | sign-off `ir` |
-| DRC | no marker beyond a stock block's | pass | pass (386 of 1,927 windows) | sign-off `drc` |
-| Flat setup and hold across the hierarchy | >= 0 | | **-5.2 ps (open)** / +3.1 ps | scripts/flat_timing.tcl |
-| Every instance on the approved list | 0 off the list | 0 | 0 | scripts/check_cells.py |
-| SLVT share of standard cells | <= 35% | 14.8% | 11.4% | scripts/check_cells.py |
-| Throughput, workload run | >= 30.4 MACs/cycle | 31.99 | 31.99 | bench `FIGURE macs_per_cycle` |
-| Flit at north pins to line buffer | <= 6 cycles | 6 (written at E1+5) | | tests/latency_tb.sv |
-| Accumulate-or-clear loop | 1 cycle | 1 (R6 loop, 36 cycles per 3x3 pixel) | | bench `stride2`, `workload` |
-| Core utilization | 56% | 57.8% routed, 55.9% placed | | sign-off `placement`, check_floorplan.py |
-| Channels between cores | <= 12 um | | 11.66 and 11.88 um | scripts/check_floorplan.py |
-| Scan chains | 8 per core, 4 at the top | 8 x 900 | 52 in all | scripts/scan_shift_sim.py |
-| Mutants caught | the sign-off bar | all drawn | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Cells | 42,000 / 32,000 planned | 29,088 synthesized | 35,398 own | sign-off `size` |
+| Setup, every mode and corner | >= 0 | +57.8 ps (sign-off r01) | +0.45 ps (sign-off `slack`, --only) | sign-off |
+| Hold, every mode and corner | >= 0 | +12.0 ps (sign-off r01) | +1.69 ps (sign-off `slack`, --only) | sign-off |
+| Static IR drop per rail | 1.5% per level | 0.85% | 1.09% / 0.81% (t04, old RTL) | sign-off `ir` |
+| Die area | core <= 27,000, top <= 193,000 um2 | 26,291 um2 | 192,083 um2 (routed DEF) | sign-off `goals` |
+| Flat setup and hold across the hierarchy, func and shift, SS and FF | >= 0 | | +0.4 ps setup, +2.7 ps hold (worst) | scripts/flat_timing.tcl, r01 |
+| Flow's own final report of the top | >= 0 | +51.1 / +13.4 ps | +0.5 / +2.8 ps | scripts/check_flow.py --strict, r01 |
+| Every instance on the approved list | 0 off the list | 0 | 0 | scripts/check_cells.py, r01 |
+| SLVT share of standard cells | <= 35% | 14.8% | 12.7% | scripts/check_cells.py, r01 |
+| Throughput, workload run | >= 30.4 MACs/cycle | 31.99 | 31.99 | bench, r01 |
+| Flit at north pins to line buffer | <= 6 cycles | 6 (E1+5) | | scripts/latency_check.sh, r01 |
+| Channels between cores | <= 12 um | | 11.664 and 11.88 um | scripts/check_floorplan.py, r01 |
+| Scan chains | 8 per core, 4 at the top | 8 x 900 | 52 in all | scripts/scan_shift_sim.py, r01 |
+| Clock insertion, mean, SS / FF | | 230 / 138 ps (core's own) | band 456 / 251 ps, cores 440 to 460 / 251 to 276 ps | flat_timing.tcl, t05 |
+| Placed standard cells | 42,000 / 32,000 estimated | 36,815 | 56,205 | scripts/check_cells.py |
 
-The design is smaller than planned because the core needs fewer cells
-than estimated (29,088 synthesized, 36,815 after scan, tree and repair);
-no logic was added to reach a size. Trial synthesis at the other
-accepted sizes (runs/core-00-sizing.rst) gave 18,830 cells at
-`DENSE_CH` = 8 and about 49,000 at 32, so 16 stays, the nearest to
-42,000 placed cells and the only size with 32 MACs per cycle. The RTL
-supports only 16 at the weight banks and the write queue's group limit.
+The cluster places 6 x 36,815 + 56,205 = 277,095 standard cells (tap,
+filler and decap cells excluded) against the 284,000 that the
+specification estimated. The core needs fewer cells than the estimate
+(29,088 synthesized, 36,815 after scan, tree and repair), and the top
+more (35,398 synthesized, 56,205 placed, most of the difference hold
+buffers at the NoC ports and scan muxes); no logic was added to reach a
+size. Trial synthesis at the other accepted sizes (runs/core-00-sizing.rst)
+gave 18,830 cells at `DENSE_CH` = 8 and about 49,000 at 32, so 16 stays,
+the only size with 32 MACs per cycle. The RTL supports only 16 at the
+weight banks and the write queue's group limit.
 
 ## RTL freeze
 
-The RTL is frozen at commit 6783f9a (rtl/). A later change needs a reason
-from a report, a review or a failing test, written in its commit message.
-The routed outlines are 147.744 x 178.470 um for the core (26,291 um2,
-57.8% utilization) and 470.88 x 409.05 um for the top (192,610 um2).
+The RTL was frozen at commit 6783f9a (rtl/). Commit 3492add changed it
+afterwards for review case 21 and the cases of the second review
+(doc/design_review.rst, section 3): `axi_rst_n` now passes four `clk`
+stages with a write block ahead of the AXI register reset, a write needs
+its valids, W1C clears spare events from the write edge on, and STATUS
+busy is registered. The routed outlines are 147.312 x 178.47 um for the
+core (26,291 um2) and 469.584 x 409.05 um for the top (192,083 um2), with
+column channels of 11.664 um, a row channel of 11.88 um and a 35.91 um
+band, as the routed DEFs give them.
 
 ## Open items
 
-- Flat setup across the hierarchy misses by 5.2 ps at the NoC input
-  registers. Flat, the mean clock arrival that the port budgets count
-  from takes in the cores' registers and lies 11.7 ps later than at the
-  top alone, where sign-off reads the same paths at +6.5 ps.
-- The flow's own post-ECO report of the top reads -4.9 ps setup at the
-  same registers (extraction without coupling); sign-off reads +6.5 ps.
-- Top hold is thin: +0.7 ps at the NoC input registers, where the ECO
-  leaves out a hold buffer that would cost setup (runs/top-04-grid.rst).
-- An asynchronous assertion of `axi_rst_n` just before a scale-table
-  write can store a mixed entry while jobs run (doc/design_review.rst,
-  case 21). It is not fixed.
-- One top-level mutant survives within the bar: the reset of the
-  collector's side buffer valid bit. Every reset of the specified
-  minimum length (8 cycles) lets the collector pipeline clear the bit
-  before release, so no legal bench can see it.
-- The top drop analysis draws each core's current from the pieces of
-  its M6 pins, 5.4 um long, in the top's copy of the core abstract; the
-  metal is the same as the core's own abstract (runs/top-04-grid.rst).
-- The placed top missed the -35 ps placement aim by the flow's estimate
-  (-49 ps) and was closed by the scripted ECO (runs/top-02-eco.rst).
-- The top's routed netlist is proved equal to its RTL in two steps
-  through the netlist the layout started from, because a direct proof
-  stayed undecided (tools/README.rst).
-- The top's DRC ran on 386 of the die's 1,927 windows, as the sign-off
-  command draws them; the other windows were not checked.
-- The SRAM macros have typical-only timing views, so paths through them
-  are estimates, and their power is the placeholder figure plus the
+- The top's whole sign-off run on the new RTL and layout (r01 signed off
+  the core only, see Status). Until it passes, the top is not signed off.
+- The NoC input window is thin: +0.45 ps setup and +1.69 ps hold at
+  sign-off, set by the port budgets and 5% derate on about 450 ps of
+  insertion on both sides (runs/top-05-closure.rst).
+- The insertion delay grew to 456 ps (SS) with the new netlist. The
+  cores' mean is balanced to 6.8 ps of the band's at SS, but lies 13 ps
+  later at FF, since the core's own tree scales less between corners.
+- The release run (`signoff run --release` at both levels) and
+  `make handoff` from the release commit were not run. The figures in
+  doc/integration.rst (pin extents, clock insertion) come from the
+  layout of run t04 and must be refreshed from the release run.
+- Review findings R3, R4 and R12 are stated from simulation and have no
+  bench check at their exact edges (doc/design_review.rst, section 3).
+- One top mutant (the collector's side-buffer valid reset) stays listed;
+  the argument why no legal reset shows it is in doc/design_review.rst,
+  case 28, and bench `reset_hold` runs the minimum reset with the output
+  held.
+- The top's DRC ran on 386 of 1,927 windows, as the sign-off command
+  draws them (t04).
+- The SRAM macros have typical-only timing views; paths through them are
+  estimates, and their power is the placeholder figure plus the
   specification's per-macro power.
 
 ## Build and test
@@ -111,20 +114,32 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, sign-off function checks, both flows to routing, early constraint checks, floorplan and cell checks, equivalence |
-| `make model-check` | the Python reference model (model/) against the RTL, bit for bit, and the same comparison on bad records; part of `make test` |
+| `make test` | the bench in both simulators and the reference model check |
 | `make` | every result from the committed files, both levels to GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC into build/handoff |
-| `make signoff` | the sign-off command on each level, core first |
-| `python3 scripts/check_targets.py` | the project's own checks of the targets above |
+| `make signoff` | `make`, then the sign-off command on each level (core first, recorded), then the project's own checks, all of which must pass |
+| `make handoff` | the hand-off views into build/handoff, with a manifest (doc/integration.rst, section 1) |
+| `python3 scripts/check_targets.py` | the project's own checks: flat timing in both modes at both corners, scan shift, four-state reset, latency, floorplan, cells |
 
 `build/` should be a link to a folder outside the checkout, such as
 `/var/cache/rognac/build`; CI starts with an empty one.
+
+## Hand-off
+
+`make handoff` builds, for both levels, the GDS (cores merged into the
+top), LEF abstracts, Liberty at SS, TT and FF (each in a session of its
+own, without port drivers), routed netlists, SPEF, the stand-alone SDC
+of each mode with the port budget reference resolved to numbers, the
+approved cell list with its script, and a report of the clock insertion
+delay. The views that rest on the SRAMs' typical-only timing are marked
+as estimates in the manifest. doc/integration.rst tells an integrator
+how to use them.
 
 ## Documents
 
 - doc/specification.rst: the cluster specification with its floorplan and clocking
 - doc/interface.rst: ports, packets, registers and resets
-- doc/design_review.rst: review findings and their tests
-- model/README.rst: the bit-exact reference model of the cluster
+- doc/design_review.rst: review findings and their tests, and the changes after RTL freeze
 - doc/integration.rst: notes for chip integration
+- model/README.rst: the bit-exact reference model of the cluster
 - runs/: the run table and the record of each decisive run
+- tools/README.rst: the tools, their versions and the step each runs
