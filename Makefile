@@ -45,7 +45,7 @@ include flow/sce_core/sce_core.mk
 # ===================================================================
 
 test:
-	bash scripts/run_bench.sh
+	bash scripts/run_bench.sh --fourstate-only
 	$(MAKE) model-check
 
 # The reference model against the RTL, and the same check on bad records

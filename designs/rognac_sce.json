@@ -66,15 +66,12 @@
       "+test=dbuf",
       "+test=pointwise",
       "+test=credits",
-      "+test=resets",
+      "+test=resets,reset_hold",
       "+test=parity",
       "+test=requant",
       "+test=stride2",
-      "+test=registers",
-      "+test=stream",
-      "+test=axi_reset",
-      "+test=w1c",
-      "+test=reset_hold"
+      "+test=registers,w1c,axi_reset",
+      "+test=stream"
     ]
   },
   "spec": "doc/interface.rst",

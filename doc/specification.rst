@@ -19,8 +19,11 @@ six identical hardened core partitions (``sce_core``) under one top
 
 The block is closed on ASAP7 at 1.41 GHz (709 ps) at the SS corner
 (0.63 V, 100 C), on the yield-approved subset of the kit's cells. The
-planned size is 6 x 42,000 + 32,000 = 284,000 cells and 6 x 11 = 66
-SRAM macros. The ports, packets and registers are specified in the
+size was planned at 6 x 42,000 + 32,000 = 284,000 cells; the routed
+levels place 6 x 36,815 + 56,205 = 277,095 standard cells (tap, filler
+and decap cells excluded), since the core needs fewer cells than
+estimated at ``DENSE_CH`` = 16 and the top more (hold buffers at the NoC
+ports and scan muxes). There are 6 x 11 = 66 SRAM macros. The ports, packets and registers are specified in the
 Rognac-SCE Interface Specification.
 
 2 Hierarchy

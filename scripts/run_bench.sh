@@ -4,7 +4,8 @@
 # ===================================================================
 #
 # Usage: scripts/run_bench.sh [--verilator-only | --fourstate-only] [NAME ...]
-# NAME picks runs by test name (workload, resets, ...); all run by default.
+# NAME picks the runs that hold a test of that name (workload, w1c, ...);
+# all run by default. A run may join several tests with commas.
 # BENCH_OUT sets the build folder, build/bench by default.
 
 set -u
@@ -20,15 +21,12 @@ RUNS=(
   "+test=dbuf"
   "+test=pointwise"
   "+test=credits"
-  "+test=resets"
+  "+test=resets,reset_hold +verilator+rand+reset+2"
   "+test=parity"
   "+test=requant"
   "+test=stride2"
-  "+test=registers"
+  "+test=registers,w1c,axi_reset"
   "+test=stream"
-  "+test=axi_reset"
-  "+test=w1c"
-  "+test=reset_hold +verilator+rand+reset+2"
 )
 PERIOD="+period_ns=0.709"
 TOP=rognac_sce_tb
@@ -49,11 +47,14 @@ done
 
 selected=()
 for run in "${RUNS[@]}"; do
-  name=${run#+test=}
-  name=${name%% *}
-  if [ ${#picked[@]} -eq 0 ] || [[ " ${picked[*]} " == *" $name "* ]]; then
-    selected+=("$run")
-  fi
+  names=${run#+test=}
+  names=${names%% *}
+  keep=0
+  [ ${#picked[@]} -eq 0 ] && keep=1
+  for name in ${names//,/ }; do
+    [[ " ${picked[*]} " == *" $name "* ]] && keep=1
+  done
+  [ $keep -eq 1 ] && selected+=("$run")
 done
 
 mkdir -p "$OUT/logs"
@@ -79,6 +80,10 @@ judge() {
 # Verilator
 # ===================================================================
 if [ $use_verilator -eq 1 ]; then
+  # The C++ of the cluster's bench takes 20 to 30 minutes to compile here
+  # (one 170,000-line trigger function), so 'make test' runs the
+  # four-state simulator alone; sign-off's bench check runs every run in
+  # Verilator with its own build
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
        --top-module $TOP -Mdir "$OUT/vl" -f $FILES >"$OUT/logs/verilator_build.log" 2>&1; then
     echo "verilator build FAIL ($OUT/logs/verilator_build.log)"

@@ -163,6 +163,7 @@ module rognac_sce_tb;
   // =================================================================
   sce_model model = new();
 
+  typedef string string_list_t[$];
   string    test_name       = "workload";
   int       seed            = 1;
   longint   watchdog_cycles = 200000;
@@ -1913,6 +1914,19 @@ module rognac_sce_tb;
         parity_seen[phase_at[done_edge[0]]] = 1;
         for (int source = 1; source < 3; source++) w1c_error_trial(source, target, shift);
       end
+    // The event's delay after its trigger moves by a cycle with the
+    // state the run starts from, so a distance that the sweep missed is
+    // aimed at again from its neighbours, on both phases
+    for (int attempt = 0; attempt < 6; attempt++)
+      for (int source = 0; source < 3; source++)
+        for (int distance = W1C_FIRST; distance <= W1C_LAST; distance++)
+          if (w1c_covered[source][distance - W1C_FIRST] == 0) begin
+            int target = distance + (attempt / 2 == 1 ? -1 : attempt / 2 == 2 ? 1 : 0);
+            if (source == 0) begin
+              w1c_job_trial(target, attempt % 2);
+              parity_seen[phase_at[done_edge[0]]] = 1;
+            end else w1c_error_trial(source, target, attempt % 2);
+          end
     clear_irq_status();
 
     for (int source = 0; source < 3; source++) begin
@@ -1981,7 +1995,20 @@ module rognac_sce_tb;
     check_registers();
   endtask
 
+  // Splits a run's test list at its commas
+  function automatic string_list_t test_list(string text);
+    string_list_t names;
+    int           start = 0;
+    for (int index = 0; index <= text.len(); index++)
+      if (index == text.len() || text[index] == ",") begin
+        names.push_back(text.substr(start, index - 1));
+        start = index + 1;
+      end
+    return names;
+  endfunction
+
   initial begin
+    string_list_t tests;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -1989,24 +2016,34 @@ module rognac_sce_tb;
     clear_arrivals();
     $display("BENCH %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
-    case (test_name)
-      "workload":   test_workload();
-      "linebuf":    test_linebuf();
-      "ordering":   test_ordering();
-      "dbuf":       test_dbuf();
-      "pointwise":  test_pointwise();
-      "credits":    test_credits();
-      "resets":     test_resets();
-      "parity":     test_parity();
-      "requant":    test_requant();
-      "stride2":    test_stride2();
-      "registers":  test_registers();
-      "stream":     test_stream();
-      "axi_reset":  test_axi_reset();
-      "w1c":        test_w1c();
-      "reset_hold": test_reset_hold();
-      default:      fail({"unknown test ", test_name});
-    endcase
+    // A run names one test or several joined by commas ("registers,w1c");
+    // the tests of a run follow one another, each from its own power-up.
+    tests = test_list(test_name);
+    foreach (tests[index]) begin
+      string name;
+      name = tests[index];
+      clear_arrivals();
+      irq_rise_cycle = -1;
+      $display("BENCH test %s", name);
+      case (name)
+        "workload":   test_workload();
+        "linebuf":    test_linebuf();
+        "ordering":   test_ordering();
+        "dbuf":       test_dbuf();
+        "pointwise":  test_pointwise();
+        "credits":    test_credits();
+        "resets":     test_resets();
+        "parity":     test_parity();
+        "requant":    test_requant();
+        "stride2":    test_stride2();
+        "registers":  test_registers();
+        "stream":     test_stream();
+        "axi_reset":  test_axi_reset();
+        "w1c":        test_w1c();
+        "reset_hold": test_reset_hold();
+        default:      fail({"unknown test ", name});
+      endcase
+    end
 
     finish_run();
   end
