@@ -209,6 +209,12 @@ design review of its own by a reviewer with no part in it, working from
 the requirements and the changed sections of the specifications
 (cases 29 to 40).
 
+The bench tests named below run inside the bench's twelve runs, the
+most that sign-off allows: ``reset_hold`` follows ``resets`` in the run
+``test=resets,reset_hold``, and ``w1c`` and ``axi_reset`` follow
+``registers`` in the run ``test=registers,w1c,axi_reset``. Each test of
+a joined run starts from its own power-up of both resets.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 34 9 30 22

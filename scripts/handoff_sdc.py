@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-BUDGET = re.compile(r"^(\s*)(set_input_delay|set_output_delay)(\s+)\{\*\}\$(\w+) -(max|min) (\S+)(.*)$")
+BUDGET = re.compile(r"^(\s*)(set_input_delay|set_output_delay)(\s+)\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)(.*)$")
 SOURCE = re.compile(r"^\s*source\s+(\S+)")
 REFERENCE = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]")
 SOURCE_RECORD = re.compile(r"^HANDOFF (\w+) (\w+) source (\w+) (\S+) early (\S+) late (\S+)")
