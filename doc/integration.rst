@@ -66,14 +66,15 @@ sce_core     147.312 x 178.47 um    26,291 um2    every instance in R0
 2.2 Pins
 --------
 
-The pins are placed by side as listed below. Every signal pin is
+The pins are placed by side as listed below, as the routed DEF of the
+release run (release 1.0, commit f838f0f) gives them. Every signal pin is
 0.024 um wide and reaches 0.084 um into the die on the layer given, and
 neighbouring pins stand at least 0.096 um apart.
 
 ======  =====  =============================================  ============================
 Side    Layer  Ports                                          Extent
 ======  =====  =============================================  ============================
-north   M5     clk, rst_n, noc_in_*, noc_out_* (394 pins)     x = 43.5 to 435.1 um
+north   M5     clk, rst_n, noc_in_*, noc_out_* (394 pins)     x = 117.8 to 443.3 um
 west    M4     s_axi_*, axi_rst_n, irq, axi_clk_phase (109)   y = 371.1 to 407.7 um (band)
 south   M5     scan_in, scan_out, scan_en, test_mode (106)    x = 0.8 to 459.6 um
 ======  =====  =============================================  ============================
@@ -132,9 +133,9 @@ add. The chip's own drop comes on top of it.
 =============  ============  ==========================
 Level          Share         Sign-off reading
 =============  ============  ==========================
-sce_core       1.5%          0.85% (5.96 mV)
-rognac_sce     1.5%          1.09% (7.61 mV)
-cluster        3.0%          1.94%
+sce_core       1.5%          0.85% (5.96 mV), VDD
+rognac_sce     1.5%          1.29% (9.03 mV), VDD; VSS 0.91%
+cluster        3.0%          2.14%
 =============  ============  ==========================
 
 3.3 Workload Power
@@ -151,12 +152,13 @@ Part                   Power       Density           Notes
 =====================  ==========  ================  =========================================
 one core               102.3 mW    3.89 W/mm2        80.5 mW of it SRAM, estimate
 six cores              613.7 mW                      estimate
-top logic and tree     26.1 mW
-cluster                639.8 mW    3.33 W/mm2        over the die, estimate
+top logic and tree     27.5 mW
+cluster                641.1 mW    3.34 W/mm2        over the die, estimate
 =====================  ==========  ================  =========================================
 
 The densities are taken over the routed outlines of section 2.1
-(102.3 mW / 26,291 um2 and 639.8 mW / 192,083 um2). The cores draw 96%
+(102.3 mW / 26,291 um2 and 641.1 mW / 192,083 um2), from the sign-off
+run of release 1.0 (commit f838f0f). The cores draw 96%
 of the power on 82% of the die, so the bumps over the two core rows
 carry most of the current.
 
@@ -177,22 +179,24 @@ late arrival. The SRAMs and clock gates are not counted.
 =======  ========  ========  =========  ========  ========  ========
 Corner   Clock     Level     Registers  Minimum   Mean      Maximum
 =======  ========  ========  =========  ========  ========  ========
-SS       clk       cores        43,236     410.2     435.9     454.9
-SS       clk       top           8,820     415.1     424.5     441.0
-SS       clk_axi   top           1,473     410.8     427.9     445.9
-TT       clk       cores        43,236     299.1     322.6     342.4
-TT       clk       top           8,820     291.9     302.6     317.9
-TT       clk_axi   top           1,473     290.1     304.6     318.9
-FF       clk       cores        43,236     235.4     257.9     277.4
-FF       clk       top           8,820     222.7     233.7     247.5
-FF       clk_axi   top           1,473     222.6     235.5     248.4
+SS       clk       cores        43,236     430.8     449.3     470.3
+SS       clk       top           8,837     432.4     456.3     472.8
+SS       clk_axi   top           1,473     446.4     452.3     459.4
+TT       clk       cores        43,236     311.0     330.7     350.4
+TT       clk       top           8,837     310.2     325.0     344.0
+TT       clk_axi   top           1,473     311.8     317.4     323.1
+FF       clk       cores        43,236     242.0     262.9     283.4
+FF       clk       top           8,837     236.6     250.6     269.5
+FF       clk_axi   top           1,473     237.1     242.6     247.8
 =======  ========  ========  =========  ========  ========  ========
 
 The values in ps come from run
-401af7d2d7cde3a4b1f2b2c1e965307a334555bb-dirty, on the top's own
+f838f0fc73c6fd62358d96277bdf401a51b3f853 (release 1.0), on the top's own
 extraction and the core's SPEF. ``make handoff-clock`` rewrites
 ``reports/clock_insertion.txt``, whose ``INSERTION`` lines hold exactly
-these columns, so the table is refreshed from the release run.
+these columns. Over all 52,073 register clock pins of ``clk`` the
+insertion delay is 430.8 to 472.8 ps (mean 450.5) at SS, 310.2 to
+350.4 ps (329.7) at TT and 236.6 to 283.4 ps (260.8) at FF.
 
 4.2 Port Budget Reference
 -------------------------
@@ -211,10 +215,10 @@ below, in ps.
 =======  ========  ================================================================  ========  ========
 Clock    Corner    Reference register clock pin                                         Early      Late
 =======  ========  ================================================================  ========  ========
-clk      SS        ``u_collect.gen_buffer[5].u_buffer.entry[104]$_DFFE_PP_/CLK``        394.1     455.0
-clk      FF        ``u_noc_rx.queue_entry[7][1]$_DFFE_PP_/CLK``                         216.7     250.7
-clk_axi  SS        ``u_regs.gen_scale[39].value[20]$_DFFE_PP_/CLK``                     392.4     463.4
-clk_axi  FF        ``u_regs.s_axi_rdata[25]$_DFFE_PP0P_/CLK``                           218.1     252.9
+clk      SS        ``u_collect.gen_lane[2].u_lane.sum_1[44]$_DFF_P_/CLK``               422.0     490.6
+clk      FF        ``u_noc_tx.queue_data[0][46]$_DFFE_PP_/CLK``                         233.4     267.8
+clk_axi  SS        ``u_regs.gen_scale[24].value[6]$_DFFE_PP_/CLK``                      414.9     489.6
+clk_axi  FF        ``u_regs.gen_scale[15].value[0]$_DFFE_PP_/CLK``                      222.9     262.4
 =======  ========  ================================================================  ========  ========
 
 The timer adds the late arrival to -max budgets and the early arrival
@@ -223,8 +227,8 @@ arrival in every -max value and the FF early arrival in every -min
 value, added to input delays and subtracted from output delays. The
 budgets of ``clk_axi`` are marked ``-source_latency_included``, since
 the arrival already holds the path from ``clk`` to the divider's gate.
-Its outputs also take the spread of the arrival at the gate (42.1 ps at
-SS, 22.8 ps at FF), because the timer credits the outputs of a
+Its outputs also take the spread of the arrival at the gate (43.2 ps at
+SS, 22.3 ps at FF), because the timer credits the outputs of a
 generated clock with that much clock reconvergence pessimism, which
 the reference pin never got. The hand-off constraints reproduce the
 slack of the project's constraints for setup at SS and hold at FF

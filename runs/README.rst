@@ -27,6 +27,8 @@ t03     top       6783f9a     sign-off  +11.9 S        0 S         +4.5 S       
 t04     top       1df2a53     sign-off  +6.5 S         0 S         +0.7 S       0      none         8,297 / 105,020
 t05     top       c99a0c4     eco       +0.45          0           +2.76        0      none         see record
 r01     sce_core  54665b9     sign-off  +57.8 S        0 S         +12.0 S      0      none         clean build of 4d1af6d
+r02     both      64af4e8     release   +0.45 S        0 S         +1.69 S      0      none         clean; handoff stopped
+r03     both      f838f0f     release   +0.45 S        0 S         +1.69 S      0      none         release 1.0, clean
 ======  ========  ==========  ========  =============  ==========  ===========  =====  ===========  ==========================
 
 The records are:
@@ -46,6 +48,11 @@ The records are:
   4d1af6d, sign-off and own checks at 54665b9): SIGNOFF PASS for
   sce_core (``excerpts/sce_core-signoff.txt``), all own checks pass; the
   top was left out by SIGNOFF_LEVELS and is not signed off in this run
+* r02, r03: ``release-1.0.rst`` (``make signoff``, ``signoff run
+  --release`` at both levels and ``make handoff`` from a clean checkout;
+  r03 is release 1.0: SIGNOFF PASS at both levels in both runs, every own
+  check passes; slack in the row is the top's, the core's is +57.8 /
+  +12.0 ps)
 * t05: ``top-05-closure.rst`` (RTL of the reset and W1C changes, clock
   balance, final report as sign-off times it, placement by wire length;
   slack from the final report, which reads as sign-off does)
