@@ -206,6 +206,23 @@ one full ``clk_axi`` cycle                         2
 total                                              7
 =================================================  ==========
 
+The collector's pipeline is empty after four edges of its reset, even
+where a valid bit has no reset of its own. At the first edge, the
+out-flit queue, the result buffers and the pick and stage 0 valid bits
+clear. From then on the queue is not full, so the pipeline advances in
+every cycle and stage 0 shifts zeros into the three side-buffer valid
+bits, which are empty after the fourth edge. A stale side-buffer valid
+bit has no effect outside the collector in the meantime. The out-flit
+queue takes no packet while it is in reset, and the packer slots and
+queue entries that such a bit writes are written again before they are
+read, because each core's slot count restarts at zero and the slots of
+a flit are filled in order. An ``rst_n`` of the minimum length gives the
+collector eight reset edges (F+2 to F+9, with F as defined in the
+Rognac-SCE Interface Specification, section 2.3), so the reset of the
+side-buffer valid bits changes no output for any legal reset. A
+mutation that removes it cannot be detected by a legal test, which is
+why sign-off's mutant of that reset survives.
+
 The effect of each reset alone and its timing at the ports are given
 in the Rognac-SCE Interface Specification, sections 2.2 and 2.3.
 
