@@ -70,7 +70,7 @@
       "+test=parity",
       "+test=requant",
       "+test=stride2",
-      "+test=registers,w1c,axi_reset",
+      "+test=registers,w1c,axi_reset,axi_edges",
       "+test=stream"
     ]
   },

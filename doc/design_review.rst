@@ -211,9 +211,9 @@ the requirements and the changed sections of the specifications
 
 The bench tests named below run inside the bench's twelve runs, the
 most that sign-off allows: ``reset_hold`` follows ``resets`` in the run
-``test=resets,reset_hold``, and ``w1c`` and ``axi_reset`` follow
-``registers`` in the run ``test=registers,w1c,axi_reset``. Each test of
-a joined run starts from its own power-up of both resets.
+``test=resets,reset_hold``, and ``w1c``, ``axi_reset`` and ``axi_edges``
+follow ``registers`` in the run ``test=registers,w1c,axi_reset,axi_edges``.
+Each test of a joined run starts from its own power-up of both resets.
 
 .. list-table::
    :header-rows: 1
@@ -263,21 +263,18 @@ a joined run starts from its own power-up of both resets.
      - The mutant without the reset of the collector's side-buffer valid
        bits survives the bench.
      - minor
-     - Kept listed, because the reset is covered without it. An
-       ``rst_n`` of 8 cycles reaches the collector and the out-flit queue
-       at F+2 to F+9. At F+2 the queue, ``pick_valid``, ``stage0_valid``
-       and the result buffer counts clear, and ``packet_ready`` is then 1
-       whatever ``noc_out_credit`` does, so the pipeline advances in
-       every reset cycle. Without the reset branch, ``side_valid`` shifts
-       in zeros at F+3 to F+5 and is empty four edges before release.
-       Even if it held its value, the side data shifts in ``emit`` = 0 at
-       F+3 to F+7, so the stale valid bits never raise
-       ``packet_valid``. A reset of 6 cycles suffices, and 8 are
-       specified.
+     - Kept listed, because no legal reset can show it. The proof is in
+       the specification, section 5.2. Without that reset the
+       collector's pipeline is still empty after four reset edges, and
+       an ``rst_n`` of 8 cycles gives it eight (F+2 to F+9). What a
+       stale valid bit writes in the meantime is written again before
+       it is read.
      - bench ``reset_hold`` (16 resets of minimum length with the output
        credits withheld, the side buffer holding a result at 14 to 16 of
-       them). It catches the mutant only with resets of 2 to 5 cycles,
-       which are illegal.
+       them). A probe ran the test on a scratch copy with the reset
+       removed and the resets shortened. The mutant passed as the design
+       did at 3, 4 and 5 cycles (seeds 1 to 3), and at 2 cycles both
+       fail.
    * - 29
      - The AXI handshake outputs were said to be low during and right
        after ``axi_rst_n``, but they clear only at S+3. The readies can
@@ -288,8 +285,13 @@ a joined run starts from its own power-up of both resets.
        handshake after S+1 gets no response (interface specification,
        section 2.2).
      - AXI master monitor of every run (outputs low after S+3), bench
-       ``axi_reset`` (handshakes from S-3 to S+4). The rise of the
-       readies before S+3 is stated from simulation.
+       ``axi_reset`` (handshakes from S-3 to S+4) and ``axi_edges``. The
+       latter raises a write and a read so that both readies rise at
+       S-2, S and S+2 in phase A and at S-1 and S+1 in phase B, and
+       checks each rise, handshake and response at its edge. The
+       handshakes at S and S+1 get a response two edges later, those at
+       S+2 and S+3 none, and the ready that rises at S+2 is cleared
+       before a handshake.
    * - 30
      - A write was taken on ``s_axi_awready`` alone. A master whose
        reset acts at the pin drops its valids while ``s_axi_awready`` is
@@ -310,7 +312,13 @@ a joined run starts from its own power-up of both resets.
      - Fixed in the document. The first ready and handshake edges are
        given from the edge A, for both phases and for a stopped
        ``clk_axi`` (interface specification, section 2.3).
-     - none, stated from simulation
+     - bench ``axi_edges``, with a write and a read standing from R. The
+       first ready and handshake come at R+6 and R+8 in phase A, at R+7
+       and R+9 in phase B, at E0+5 and E0+7 with R at E0-1 or E0-4, and
+       at E0+7 and E0+9 with R at E0 or E0+1, and at E0+9 and E0+11
+       with R at E0+2. The phase of an R within the ``clk_axi`` stop is
+       now stated (interface specification, section 2.3). The AXI
+       master monitor of every run checks the rule from A.
    * - 32
      - A pulse of ``axi_rst_n`` that lies entirely within the ``clk_axi``
        stop of an ``rst_n`` is seen by no master on ``clk_axi``, while the
@@ -319,7 +327,13 @@ a joined run starts from its own power-up of both resets.
      - Fixed in the document. An ``axi_rst_n`` that overlaps ``rst_n``
        must be sampled low at two ``clk_axi`` edges or more (interface
        specification, section 2.3).
-     - none, stated from simulation
+     - bench ``axi_edges``. A write and a read response held across an
+       ``rst_n`` of 8 cycles come out at E0+3. A pulse with S at F+3 and
+       R at E0-1 or E0+3 is sampled low at no ``clk_axi`` edge, one with
+       S at F+4 and R at E0+5 at one, and one with R at E0+6 at two.
+       Each of these pulses, and one with S at F and R at E0-4, drops
+       both held responses and clears IRQ_ENABLE, and the first ready
+       after it comes at the edge of case 31.
    * - 33
      - The 8-cycle minimum of ``axi_rst_n`` could not be rechecked from
        its derivation.
@@ -342,10 +356,14 @@ a joined run starts from its own power-up of both resets.
      - minor
      - Fixed in the integration notes, whose reset section now refers to
        the interface specification, and in case 21. The register unit's
-       comment was corrected with the change. The README's open items
-       and the comment of the bench's AXI master monitor remain to be
-       brought in line.
-     - none, text only
+       comment was corrected with the change. The bench's AXI master
+       monitor now follows section 2.3 of the interface specification
+       in its comment and its check, and the README's open items no
+       longer list cases 31, 32 and 40.
+     - AXI master monitor of every run. No ready or response may come up
+       to the ``clk_axi`` edge after A, and a request standing at that
+       edge must get its ready there, so the first handshake is exactly
+       at the second ``clk_axi`` edge after A.
    * - 36
      - The statement that ``axi_rst_n`` is never applied asynchronously
        was ambiguous and contradicted by the asynchronous reset that the
@@ -390,5 +408,9 @@ a joined run starts from its own power-up of both resets.
      - Fixed in the document. The flag reads 1 for a read whose
        handshake is at E0+5 or later (interface specification, section
        2.2).
-     - none, stated from simulation. The idle STATUS check of every run
-       reads the flag later.
+     - bench ``axi_edges``, with F on and between ``clk_axi`` edges. A
+       STATUS read whose ``s_axi_arready`` rises at the last ``clk_axi``
+       edge before the stop (F+2 or F+1) has its handshake at E0+3 and
+       returns 0. One raised during the stop has its handshake at E0+5
+       and returns bit 8 set. A later read returns 1 in both cases, as
+       does the idle STATUS check of every run.

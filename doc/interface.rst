@@ -167,8 +167,12 @@ phase B                                  R+5    R+7          R+9
 R+3 before E0+3, ``clk_axi`` stopped     E0+3   E0+5         E0+7
 =======================================  =====  ===========  ===============
 
-The last case arises at power-up when ``axi_rst_n`` rises before
-``rst_n``. ``clk_axi`` has no edges from F+3 to E0+2, so a pulse of
+An R from E0 to E0+2 falls within the ``clk_axi`` stop, and its phase
+is taken from the ``clk_axi`` edges that follow at E0+3, E0+5 and so on.
+R at E0+1 is therefore phase A, and R at E0 or E0+2 is phase B.
+
+The last case of the table arises at power-up when ``axi_rst_n`` rises
+before ``rst_n``. ``clk_axi`` has no edges from F+3 to E0+2, so a pulse of
 ``axi_rst_n`` that lies within that window is seen by no master on
 ``clk_axi``, while the slave still resets and drops any response that
 it holds. When ``axi_rst_n`` overlaps ``rst_n``, it must therefore be

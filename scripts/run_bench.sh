@@ -25,7 +25,7 @@ RUNS=(
   "+test=parity"
   "+test=requant"
   "+test=stride2"
-  "+test=registers,w1c,axi_reset"
+  "+test=registers,w1c,axi_reset,axi_edges"
   "+test=stream"
 )
 PERIOD="+period_ns=0.709"
@@ -56,6 +56,11 @@ for run in "${RUNS[@]}"; do
   done
   [ $keep -eq 1 ] && selected+=("$run")
 done
+
+# Run label from its plusargs, without the simulator's own
+label() {
+  echo "$1" | sed -e 's/ *+verilator+[^ ]*//g' -e 's/+//g' -e 's/ /,/g'
+}
 
 mkdir -p "$OUT/logs"
 passed=0
@@ -91,7 +96,7 @@ if [ $use_verilator -eq 1 ]; then
   else
     total=0
     for run in "${selected[@]}"; do
-      name=$(echo "${run# }" | tr -d '+' | tr ' ' ',')
+      name=$(label "$run")
       log="$OUT/logs/vl_${name//[=,]/_}.log"
       start=$(date +%s.%N)
       # shellcheck disable=SC2086
@@ -115,7 +120,7 @@ fi
 if [ $use_fourstate -eq 1 ]; then
   seed=1
   for run in "${selected[@]}"; do
-    name=$(echo "${run# }" | tr -d '+' | tr ' ' ',')
+    name=$(label "$run")
     log="$OUT/logs/fs_${name//[=,]/_}.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086

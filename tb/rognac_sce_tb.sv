@@ -17,15 +17,21 @@ module rognac_sce_tb;
   localparam realtime DRIVE_DELAY     = 0.05;
 
   // Reset and clear edges. F and S are the first clk edges that sample
-  // rst_n and axi_rst_n low, E0 the first that samples rst_n high again,
-  // W the handshake edge of a W1C write.
-  localparam int RST_PORTS_LOW     = 2;   // F+2 on: ports low while rst_n is held
-  localparam int RST_LAST_AXI_EDGE = 2;   // F+2: last clk_axi edge in rst_n
-  localparam int RELEASE_AXI_EDGE  = 3;   // E0+3: first clk_axi edge after rst_n
-  localparam int AXI_LAST_WRITE    = 1;   // S+1: last write handshake that takes effect
-  localparam int AXI_CLEAR         = 3;   // S+3: AXI registers cleared
-  localparam int AXI_IRQ_LOW       = 4;   // S+4 on: irq low
-  localparam int W1C_IRQ_LOW       = 2;   // W+2: irq low, first read of the cleared flag
+  // rst_n and axi_rst_n low, E0 and R the first that sample them high
+  // again, W the handshake edge of a W1C write.
+  localparam int RST_PORTS_LOW      = 2;   // F+2 on: ports low while rst_n is held
+  localparam int RST_LAST_AXI_EDGE  = 2;   // F+2: last clk_axi edge in rst_n
+  localparam int RELEASE_AXI_EDGE   = 3;   // E0+3: first clk_axi edge after rst_n
+  localparam int STATUS_SEEN_READ   = 5;   // E0+5 on: read handshakes see the reset-seen flag
+  localparam int AXI_LAST_WRITE     = 1;   // S+1: last write handshake that takes effect
+  localparam int AXI_LAST_REPLY     = 1;   // S+1: last handshake that gets a response
+  localparam int AXI_CLEAR          = 3;   // S+3: AXI registers cleared
+  localparam int AXI_IRQ_LOW        = 4;   // S+4 on: irq low
+  localparam int AXI_RELEASE        = 3;   // R+3: AXI registers released
+  localparam int AXI_READY_ON_EDGE  = 6;   // R+6: first ready, R a clk_axi edge
+  localparam int AXI_READY_OFF_EDGE = 7;   // R+7: first ready, R between clk_axi edges
+  localparam int STOPPED_READY      = 5;   // E0+5: first ready when R+3 is before E0+3
+  localparam int W1C_IRQ_LOW        = 2;   // W+2: irq low, first read of the cleared flag
 
   real          period_ns = 0.709;
   logic         clk       = 0;
@@ -134,7 +140,8 @@ module rognac_sce_tb;
   );
 
   sce_axi_master #(
-    .CLEAR_EDGE     (AXI_CLEAR)
+    .CLEAR_EDGE     (AXI_CLEAR),
+    .RELEASE_EDGE   (AXI_RELEASE)
   ) u_axi (
     .clk            (clk),
     .axi_rst_n      (axi_rst_n),
@@ -225,6 +232,25 @@ module rognac_sce_tb;
   longint         rst_fall_edge = 0;
   longint         rst_rise_edge = 0;
 
+  // AXI pins before every edge, kept while record_axi is set
+  typedef struct packed {
+    logic        reset_n;
+    logic        awvalid;
+    logic        wvalid;
+    logic        awready;
+    logic        bvalid;
+    logic        bready;
+    logic        arvalid;
+    logic        arready;
+    logic        rvalid;
+    logic        rready;
+    logic [31:0] rdata;
+  } axi_sample_t;
+
+  bit          record_axi = 0;
+  axi_sample_t axi_sampled;
+  axi_sample_t axi_at [longint];
+
   always @(negedge clk) begin
     irq_sampled      = irq;
     phase_sampled    = axi_clk_phase;
@@ -232,6 +258,9 @@ module rognac_sce_tb;
     axi_rst_sampled  = axi_rst_n;
     ports_sampled    = {noc_in_credit, noc_out_valid, noc_out_head, noc_out_tail, irq, axi_clk_phase};
     out_flit_sampled = noc_out_flit;
+    axi_sampled      = {axi_rst_n, s_axi_awvalid, s_axi_wvalid, s_axi_awready, s_axi_bvalid,
+                        s_axi_bready, s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready,
+                        s_axi_rdata};
     job_end_sampled  = -1;
     if (noc_out_valid === 1'b1 && noc_out_head === 1'b0 && noc_out_tail === 1'b1 &&
         u_router.head_pending && u_router.pending_head[29] === 1'b1)
@@ -260,6 +289,8 @@ module rognac_sce_tb;
     irq_at[cycle]   = irq_sampled;
     if (phase_at.exists(cycle - 4096)) phase_at.delete(cycle - 4096);
     if (irq_at.exists(cycle - 4096)) irq_at.delete(cycle - 4096);
+    if (record_axi) axi_at[cycle] = axi_sampled;
+    if (axi_at.exists(cycle - 4096)) axi_at.delete(cycle - 4096);
     // A job's done flag sets at the edge at which the router takes the
     // job's last data flit. An error flag set at edge E raises irq at
     // E+1, seen here at E+2; the W1C trials start with every flag clear,
@@ -1995,6 +2026,324 @@ module rognac_sce_tb;
     check_registers();
   endtask
 
+  // -----------------------------------------------------------------
+  // AXI handshakes at the exact edges of both resets
+  // -----------------------------------------------------------------
+  // Each trial raises its requests at a chosen edge and is judged
+  // afterwards on the pins recorded before every edge. A ready rises at
+  // edge X when it is low before X and high after it.
+  localparam int EDGE_PULSE = 8;
+
+  function automatic logic asked_at(bit read, longint at);
+    axi_sample_t sample = axi_at[at];
+    return read ? sample.arvalid : sample.awvalid & sample.wvalid;
+  endfunction
+
+  function automatic logic ready_at(bit read, longint at);
+    axi_sample_t sample = axi_at[at];
+    return read ? sample.arready : sample.awready;
+  endfunction
+
+  function automatic logic response_at(bit read, longint at);
+    axi_sample_t sample = axi_at[at];
+    return read ? sample.rvalid & sample.rready : sample.bvalid & sample.bready;
+  endfunction
+
+  function automatic longint find_rise(bit read, longint from, longint to);
+    for (longint at = from; at <= to; at++)
+      if (ready_at(read, at) !== 1'b1 && ready_at(read, at + 1) === 1'b1) return at;
+    return -1;
+  endfunction
+
+  function automatic longint find_handshake(bit read, longint from, longint to);
+    for (longint at = from; at <= to; at++)
+      if (phase_at[at] && asked_at(read, at) === 1'b1 && ready_at(read, at) === 1'b1) return at;
+    return -1;
+  endfunction
+
+  function automatic longint find_response(bit read, longint from, longint to);
+    for (longint at = from; at <= to; at++)
+      if (phase_at[at] && response_at(read, at) === 1'b1) return at;
+    return -1;
+  endfunction
+
+  // clk_axi edges that sample axi_rst_n low
+  function automatic int count_low_edges(longint from, longint to);
+    int count = 0;
+    for (longint at = from; at <= to; at++) begin
+      axi_sample_t sample = axi_at[at];
+      if (phase_at[at] && sample.reset_n !== 1'b1) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic string edge_name(string base, longint origin, longint at);
+    if (at < 0) return "none";
+    if (at < origin) return $sformatf("%s-%0d", base, origin - at);
+    return $sformatf("%s+%0d", base, at - origin);
+  endfunction
+
+  function automatic void expect_edge(string trial, string what, longint got, longint want,
+                                      string base, longint origin);
+    if (got != want)
+      fail($sformatf("%s: %s at %s, expected %s", trial, what, edge_name(base, origin, got),
+                     edge_name(base, origin, want)));
+  endfunction
+
+  // First ready after axi_rst_n, from the release table
+  // While clk_axi is stopped, the phase of R follows the clk_axi edges
+  // from E0+3 on, so R at E0+1 counts as on an edge
+  function automatic longint first_ready(longint r_edge, longint e0_edge);
+    bit on_edge;
+    if (r_edge + AXI_RELEASE < e0_edge + RELEASE_AXI_EDGE) return e0_edge + STOPPED_READY;
+    if (r_edge >= e0_edge && r_edge < e0_edge + RELEASE_AXI_EDGE)
+      on_edge = ((e0_edge + RELEASE_AXI_EDGE - r_edge) % 2) == 0;
+    else
+      on_edge = phase_at[r_edge];
+    return r_edge + (on_edge ? AXI_READY_ON_EDGE : AXI_READY_OFF_EDGE);
+  endfunction
+
+  // axi_rst_n alone, S on a clk_axi edge or between two. A write and a
+  // read are raised so that their readies rise at S+rise, and again at R.
+  // Writes go to ID, where they change nothing.
+  task automatic axi_pulse_trial(bit on_edge, int rise);
+    longint s_edge;
+    longint r_edge;
+    longint handshake;
+    longint reply;
+    longint ready;
+    string  trial;
+
+    step();
+    while ((axi_clk_phase === 1'b1) != on_edge) step();
+    s_edge = cycle + 5;
+    r_edge = s_edge + EDGE_PULSE;
+    trial  = $sformatf("axi_rst_n with S %s, readies at %s",
+                       on_edge ? "on a clk_axi edge" : "between clk_axi edges",
+                       edge_name("S", s_edge, s_edge + rise));
+
+    // The master's own reset waits until S+3, so the requests stand at
+    // every edge at which the slave can still answer
+    u_axi.reset_lag         = AXI_CLEAR;
+    u_axi.drop_on_handshake = 1;
+    fork
+      begin
+        wait_until(s_edge - 2);
+        pulse_reset(0, 1, EDGE_PULSE);
+      end
+      begin
+        wait_until(s_edge + rise - 1);
+        u_axi.request(1, 1, REG_ID, 32'h0, REG_ID);
+      end
+    join
+    u_axi.reset_lag = 0;
+    wait_until(r_edge);
+    u_axi.request(1, 1, REG_ID, 32'h0, REG_ID);
+    wait_until(r_edge + 16);
+    u_axi.drop_on_handshake = 0;
+
+    if (phase_at[s_edge] !== on_edge || phase_at[r_edge] !== on_edge)
+      fail({"bench: ", trial, ": S or R on the other phase"});
+    handshake = (rise + 2 <= AXI_CLEAR) ? s_edge + rise + 2 : -1;
+    reply     = (handshake >= 0 && handshake <= s_edge + AXI_LAST_REPLY) ? handshake + 2 : -1;
+    ready     = first_ready(r_edge, rst_rise_edge);
+    for (int read = 0; read < 2; read++) begin
+      string name = read ? "read" : "write";
+      expect_edge(trial, {name, " ready rises"}, find_rise(read, s_edge - 4, s_edge + AXI_CLEAR),
+                  s_edge + rise, "S", s_edge);
+      expect_edge(trial, {name, " handshake"}, find_handshake(read, s_edge - 4, r_edge - 1),
+                  handshake, "S", s_edge);
+      expect_edge(trial, {name, " response"}, find_response(read, s_edge - 4, ready + 2),
+                  reply, "S", s_edge);
+      expect_edge(trial, {name, " ready rises after release"}, find_rise(read, r_edge, r_edge + 12),
+                  ready, "R", r_edge);
+      expect_edge(trial, {name, " first handshake"}, find_handshake(read, r_edge, r_edge + 12),
+                  ready + 2, "R", r_edge);
+    end
+  endtask
+
+  // rst_n of length cycles with a write and a read response held in the
+  // slave. An axi_rst_n pulse of width cycles starts at F+offset (none at
+  // width 0), and seen is the number of clk_axi edges that must sample
+  // it low (not checked when negative).
+  task automatic stop_trial(int length, int offset, int width, int seen);
+    longint      f_edge;
+    longint      e0_edge;
+    longint      s_edge;
+    longint      r_edge;
+    longint      ready;
+    logic [31:0] held;
+    logic [31:0] value;
+    string       trial;
+
+    reg_write(REG_STATUS, 32'h100);
+    u_axi.s_axi_bready = 0;
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+    u_axi.s_axi_rready = 0;
+    reg_read(REG_ID, held);
+
+    step();
+    f_edge  = cycle + 3;
+    e0_edge = f_edge + length;
+    s_edge  = f_edge + offset;
+    r_edge  = s_edge + width;
+    trial   = (width == 0) ? $sformatf("rst_n of %0d cycles alone", length) :
+              $sformatf("axi_rst_n in rst_n with S at %s and R at %s", edge_name("F", f_edge, s_edge),
+                        edge_name("E0", e0_edge, r_edge));
+
+    // The responses are taken from F+3 on, where clk_axi has stopped
+    u_axi.drop_on_handshake = 1;
+    fork
+      begin
+        wait_until(f_edge - 2);
+        pulse_reset(1, 0, length);
+      end
+      begin
+        if (width > 0) begin
+          wait_until(s_edge - 2);
+          pulse_reset(0, 1, width);
+        end
+      end
+      begin
+        wait_until(f_edge + RST_LAST_AXI_EDGE + 1);
+        u_axi.s_axi_bready = 1;
+        u_axi.s_axi_rready = 1;
+      end
+      begin
+        if (width > 0) begin
+          wait_until(r_edge);
+          u_axi.request(1, 1, REG_ID, 32'h0, REG_ID);
+        end
+      end
+    join
+    wait_until(((r_edge > e0_edge) ? r_edge : e0_edge) + 20);
+    u_axi.drop_on_handshake = 0;
+
+    if (seen >= 0 && count_low_edges(f_edge - 4, r_edge + 2) != seen)
+      fail($sformatf("%s: axi_rst_n low at %0d clk_axi edges, expected %0d", trial,
+                     count_low_edges(f_edge - 4, r_edge + 2), seen));
+    if (width == 0) begin
+      for (int read = 0; read < 2; read++)
+        expect_edge(trial, read ? "held read response" : "held write response",
+                    find_response(read, f_edge, e0_edge + RELEASE_AXI_EDGE + 2),
+                    e0_edge + RELEASE_AXI_EDGE, "E0", e0_edge);
+      value = axi_at[e0_edge + RELEASE_AXI_EDGE].rdata;
+      if (value !== held)
+        fail($sformatf("%s: held read gives %h, expected %h", trial, value, held));
+    end else begin
+      ready = first_ready(r_edge, e0_edge);
+      for (int read = 0; read < 2; read++) begin
+        string name = read ? "read" : "write";
+        expect_edge(trial, {"held ", name, " response"}, find_response(read, f_edge, ready + 2),
+                    -1, "E0", e0_edge);
+        expect_edge(trial, {name, " ready rises after release"}, find_rise(read, r_edge, ready + 8),
+                    ready, "E0", e0_edge);
+        expect_edge(trial, {name, " first handshake"}, find_handshake(read, r_edge, ready + 8),
+                    ready + 2, "E0", e0_edge);
+      end
+    end
+
+    // IRQ_ENABLE shows whether the slave was reset
+    reg_check(REG_IRQ_ENABLE);
+    reg_write(REG_STATUS, 32'h100);
+  endtask
+
+  // STATUS read across the clk_axi stop of rst_n, F on a clk_axi edge or
+  // between two. With held, arready rises at the last clk_axi edge
+  // before the stop, else the read is raised during the stop.
+  task automatic status_trial(bit on_edge, bit held);
+    longint      f_edge;
+    longint      e0_edge;
+    longint      last_edge;
+    longint      ready;
+    longint      handshake;
+    logic [31:0] want;
+    logic [31:0] value;
+    string       trial = $sformatf("STATUS read %s the clk_axi stop, F %s",
+                                   held ? "ready across" : "raised in",
+                                   on_edge ? "on a clk_axi edge" : "between clk_axi edges");
+
+    reg_write(REG_STATUS, 32'h100);
+    check_status(6'd0);
+
+    step();
+    while ((axi_clk_phase === 1'b1) != on_edge) step();
+    f_edge    = cycle + 5;
+    e0_edge   = f_edge + EDGE_PULSE;
+    last_edge = on_edge ? f_edge + RST_LAST_AXI_EDGE : f_edge + RST_LAST_AXI_EDGE - 1;
+    ready     = held ? last_edge : e0_edge + RELEASE_AXI_EDGE;
+    handshake = held ? e0_edge + RELEASE_AXI_EDGE : e0_edge + STATUS_SEEN_READ;
+    want      = held ? 32'h0 : 32'h100;
+
+    u_axi.drop_on_handshake = 1;
+    fork
+      begin
+        wait_until(f_edge - 2);
+        pulse_reset(1, 0, EDGE_PULSE);
+      end
+      begin
+        wait_until(held ? last_edge - 1 : f_edge + RST_LAST_AXI_EDGE + 1);
+        u_axi.request(0, 1, REG_ID, 32'h0, REG_STATUS);
+      end
+    join
+    wait_until(e0_edge + 12);
+    u_axi.drop_on_handshake = 0;
+
+    expect_edge(trial, "arready rises", find_rise(1, f_edge - 4, e0_edge + 8), ready,
+                held ? "F" : "E0", held ? f_edge : e0_edge);
+    expect_edge(trial, "handshake", find_handshake(1, f_edge - 4, e0_edge + 8), handshake,
+                "E0", e0_edge);
+    expect_edge(trial, "response", find_response(1, f_edge - 4, e0_edge + 10), handshake + 2,
+                "E0", e0_edge);
+    value = axi_at[handshake + 2].rdata;
+    if (value !== want)
+      fail($sformatf("%s: STATUS reads %h for the handshake at %s, expected %h", trial, value,
+                     edge_name("E0", e0_edge, handshake), want));
+
+    // A later read sees the flag
+    check_status(6'd0);
+    reg_write(REG_STATUS, 32'h100);
+  endtask
+
+  task automatic test_axi_edges();
+    longint started;
+
+    power_up();
+    started    = cycle;
+    record_axi = 1;
+    check_status(6'd0);
+
+    // axi_rst_n alone, readies from S-2 to S+2 on both phases
+    axi_pulse_trial(1, -2);
+    axi_pulse_trial(1, 0);
+    axi_pulse_trial(1, 2);
+    axi_pulse_trial(0, -1);
+    axi_pulse_trial(0, 1);
+
+    // rst_n alone, pulses within the clk_axi stop, an overlapping pulse,
+    // R at E0, E0+1 and E0+2, and the shortest pulse from after F+2 that two clk_axi
+    // edges see, with one cycle less
+    stop_trial(8, 0, 0, -1);
+    stop_trial(12, 3, 8, 0);
+    stop_trial(8, 3, 8, 0);
+    stop_trial(12, 0, 8, -1);
+    stop_trial(12, 4, 8, 0);
+    stop_trial(12, 5, 8, 0);
+    stop_trial(12, 6, 8, 0);
+    stop_trial(8, 4, 10, 2);
+    stop_trial(8, 4, 9, 1);
+
+    // Reset-seen flag for handshakes at E0+3 and E0+5
+    for (int on_edge = 0; on_edge < 2; on_edge++) begin
+      status_trial(on_edge, 1);
+      status_trial(on_edge, 0);
+    end
+
+    record_axi = 0;
+    $display("BENCH axi edges: 18 trials in %0d cycles", cycle - started);
+    check_registers();
+  endtask
+
   // Splits a run's test list at its commas
   function automatic string_list_t test_list(string text);
     string_list_t names;
@@ -2041,6 +2390,7 @@ module rognac_sce_tb;
         "axi_reset":  test_axi_reset();
         "w1c":        test_w1c();
         "reset_hold": test_reset_hold();
+        "axi_edges":  test_axi_edges();
         default:      fail({"unknown test ", name});
       endcase
     end

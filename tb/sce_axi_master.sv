@@ -3,7 +3,8 @@
 // ===================================================================
 
 module sce_axi_master #(
-  parameter int CLEAR_EDGE = 3
+  parameter int CLEAR_EDGE   = 3,
+  parameter int RELEASE_EDGE = 3
 ) (
   input  logic        clk,
   input  logic        axi_rst_n,
@@ -41,7 +42,10 @@ module sce_axi_master #(
   int     error_count      = 0;
   bit     settled          = 0;
   int     low_count        = 0;
-  int     edges_since_release = 1000;
+  longint release_cycle    = -1;
+  int     enable_edges     = -1;
+  bit     write_waiting    = 0;
+  bit     read_waiting     = 0;
   int     writes_open      = 0;
   int     reads_open       = 0;
   longint write_accept_cycle;
@@ -82,6 +86,8 @@ module sce_axi_master #(
   logic [1:0]  bresp;
   logic [1:0]  rresp;
   logic [31:0] rdata;
+  logic        write_asked;
+  logic        read_asked;
 
   always @(negedge clk) begin
     phase   = axi_clk_phase;
@@ -94,13 +100,17 @@ module sce_axi_master #(
     bresp   = s_axi_bresp;
     rresp   = s_axi_rresp;
     rdata   = s_axi_rdata;
+    write_asked = s_axi_awvalid & s_axi_wvalid;
+    read_asked  = s_axi_arvalid;
   end
 
   // =================================================================
   // Reset and protocol monitor
   // =================================================================
   // The slave clears its outputs CLEAR_EDGE edges after the first edge
-  // that samples axi_rst_n low
+  // that samples axi_rst_n low. After release it is enabled at A, the
+  // first clk_axi edge after R+RELEASE_EDGE (R the first edge that samples
+  // the pin high), which also holds while rst_n stops clk_axi.
   always @(posedge clk) begin
     cycle++;
     if (reset_n !== 1'b1) begin
@@ -110,25 +120,27 @@ module sce_axi_master #(
         if ({awready, wready, arready, bvalid, rvalid} !== 5'b0)
           error("AXI ready or response valid high during axi_rst_n");
       end
-      edges_since_release = -1;
+      release_cycle = -1;
+      enable_edges  = -1;
       writes_open = 0;
       reads_open  = 0;
     end else begin
+      if (low_count > 0) release_cycle = cycle;
       low_count = 0;
       if (settled && phase === 1'b1) begin
         axi_edges++;
-        if (edges_since_release >= 0) edges_since_release++;
-        else edges_since_release = 0;
+        if (enable_edges >= 0) enable_edges++;
+        else if (cycle > release_cycle + RELEASE_EDGE) enable_edges = 0;
         check_edge();
-      end else if (edges_since_release < 0) begin
-        edges_since_release = 0;
       end
     end
   end
 
   // Synchronous reset of the master, reset_lag edges after the first
-  // low sample
-  int reset_lag = 0;
+  // low sample. With drop_on_handshake each valid also falls after its
+  // own handshake.
+  int reset_lag         = 0;
+  bit drop_on_handshake = 0;
 
   always @(posedge clk) begin
     #(DRIVE_DELAY);
@@ -136,6 +148,13 @@ module sce_axi_master #(
       s_axi_awvalid = 0;
       s_axi_wvalid  = 0;
       s_axi_arvalid = 0;
+    end
+    if (drop_on_handshake && phase === 1'b1) begin
+      if (awready === 1'b1 && write_asked === 1'b1) begin
+        s_axi_awvalid = 0;
+        s_axi_wvalid  = 0;
+      end
+      if (arready === 1'b1 && read_asked === 1'b1) s_axi_arvalid = 0;
     end
   end
 
@@ -158,14 +177,23 @@ module sce_axi_master #(
     end
   end
 
-  // The slave can take a request from the third clk_axi edge after
-  // release, which happens when axi_rst_n rises before rst_n. A reset of
-  // axi_rst_n alone gives the fourth or the fifth edge.
+  // Every output stays low up to the clk_axi edge after A. A request
+  // standing at that edge gets its ready there, so the first handshake
+  // is exactly at the second clk_axi edge after A.
   task automatic check_edge();
-    if (edges_since_release < 3 &&
-        {awready, wready, arready, bvalid, rvalid} !== 5'b0)
-      error($sformatf("AXI slave active at clk_axi edge %0d after axi_rst_n release",
-                      edges_since_release));
+    if (enable_edges < 2 && {awready, wready, arready, bvalid, rvalid} !== 5'b0)
+      error($sformatf("AXI ready or response high %s", (enable_edges < 0) ? "before A" :
+                      (enable_edges == 0) ? "at A" : "at the clk_axi edge after A"));
+    if (enable_edges == 1) begin
+      write_waiting = s_axi_awvalid && s_axi_wvalid;
+      read_waiting  = s_axi_arvalid;
+    end
+    if (enable_edges == 2) begin
+      if (write_waiting && awready !== 1'b1)
+        error("write standing at the clk_axi edge after A got no awready there");
+      if (read_waiting && arready !== 1'b1)
+        error("read standing at the clk_axi edge after A got no arready there");
+    end
     if ($isunknown({awready, wready, arready, bvalid, rvalid}))
       error("AXI handshake output unknown");
     if (awready !== wready)
@@ -189,6 +217,22 @@ module sce_axi_master #(
   // =================================================================
   // Transfers
   // =================================================================
+  // Requests of the edge trials, raised together
+  task automatic request(input bit write, input bit read, input logic [11:0] write_address,
+                         input logic [31:0] data, input logic [11:0] read_address);
+    if (write) begin
+      s_axi_awaddr  = write_address;
+      s_axi_wdata   = data;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1;
+      s_axi_wvalid  = 1;
+    end
+    if (read) begin
+      s_axi_araddr  = read_address;
+      s_axi_arvalid = 1;
+    end
+  endtask
+
   // Inputs of the cluster change a little after the clk edge. Changing
   // them at the edge itself lets the simulator's gated clk_axi flops see the
   // new values.

@@ -87,13 +87,10 @@ None of these stops sign-off; each is a weakness to know of.
 - The insertion delay is 456 ps at SS. The cores' mean is balanced to
   within 7 ps of the band's at SS, but lies 12 ps later at FF, since the
   core's own tree scales less between corners.
-- Review findings R3, R4 and R12 (cases 31, 32 and 40) are stated from
-  simulation and have no bench check at their exact edges
-  (doc/design_review.rst, section 3).
-- One top mutant (the collector's side-buffer valid reset) survives; the
-  argument why no legal reset shows it is in doc/design_review.rst,
-  case 28, and the bench test `reset_hold` runs the minimum reset with
-  the output held.
+- One top mutant (the collector's side-buffer valid reset) survives.
+  No legal reset can show it: the proof is in doc/specification.rst,
+  section 5.2, and doc/design_review.rst, case 28, gives the bench test
+  `reset_hold` and a probe with shortened resets.
 - The top's DRC ran on 386 of 1,927 windows, as the sign-off command
   draws them.
 - The SRAM macros have typical-only timing views; paths through them and
