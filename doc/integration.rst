@@ -67,7 +67,8 @@ sce_core     147.312 x 178.47 um    26,291 um2    every instance in R0
 --------
 
 The pins are placed by side as listed below, as the routed DEF of the
-release run (release 1.0, commit f838f0f) gives them. Every signal pin is
+release runs (releases 1.0 and 1.1, commits f838f0f and 8694ba4, whose
+layouts are the same) give them. Every signal pin is
 0.024 um wide and reaches 0.084 um into the die on the layer given, and
 neighbouring pins stand at least 0.096 um apart.
 
@@ -158,7 +159,8 @@ cluster                641.1 mW    3.34 W/mm2        over the die, estimate
 
 The densities are taken over the routed outlines of section 2.1
 (102.3 mW / 26,291 um2 and 641.1 mW / 192,083 um2), from the sign-off
-run of release 1.0 (commit f838f0f). The cores draw 96%
+runs of releases 1.0 and 1.1 (commits f838f0f and 8694ba4), which read
+the same figures. The cores draw 96%
 of the power on 82% of the die, so the bumps over the two core rows
 carry most of the current.
 
@@ -191,7 +193,9 @@ FF       clk_axi   top           1,473     237.1     242.6     247.8
 =======  ========  ========  =========  ========  ========  ========
 
 The values in ps come from run
-f838f0fc73c6fd62358d96277bdf401a51b3f853 (release 1.0), on the top's own
+f838f0fc73c6fd62358d96277bdf401a51b3f853 (release 1.0), and run
+8694ba4c58d8b5087e959bc5dca35b4e71e9f1f2 (release 1.1) gave the same
+report apart from its run line. They are taken on the top's own
 extraction and the core's SPEF. ``make handoff-clock`` rewrites
 ``reports/clock_insertion.txt``, whose ``INSERTION`` lines hold exactly
 these columns. Over all 52,073 register clock pins of ``clk`` the

@@ -29,6 +29,7 @@ t05     top       c99a0c4     eco       +0.45          0           +2.76        
 r01     sce_core  54665b9     sign-off  +57.8 S        0 S         +12.0 S      0      none         clean build of 4d1af6d
 r02     both      64af4e8     release   +0.45 S        0 S         +1.69 S      0      none         clean; handoff stopped
 r03     both      f838f0f     release   +0.45 S        0 S         +1.69 S      0      none         release 1.0, clean
+r04     both      8694ba4     release   +0.45 S        0 S         +1.69 S      0      none         release 1.1, clean
 ======  ========  ==========  ========  =============  ==========  ===========  =====  ===========  ==========================
 
 The records are:
@@ -53,9 +54,14 @@ The records are:
   r03 is release 1.0: SIGNOFF PASS at both levels in both runs, every own
   check passes; slack in the row is the top's, the core's is +57.8 /
   +12.0 ps)
+* r04: ``release-1.1.rst`` (the same steps on release 1.1, whose bench
+  checks the AXI reset timing at its exact edges; SIGNOFF PASS at both
+  levels, recorded and with --release, every own check passes, and the
+  routed DEFs equal r03's)
 * t05: ``top-05-closure.rst`` (RTL of the reset and W1C changes, clock
   balance, final report as sign-off times it, placement by wire length;
   slack from the final report, which reads as sign-off does)
 
 ``signoff.csv`` holds the figures that the sign-off command recorded
-for each level, and ``excerpts/`` the verdict lines of each whole run.
+for each level, and ``excerpts/`` the verdict lines of the latest whole
+run (r04).

@@ -13,45 +13,52 @@ retires 32 nonzero INT8 MACs per cycle.
 
 The picture is made by `make readme-picture` (flow/rognac_sce/picture.tcl)
 from the routed top of release run r03 (commit f838f0f); it is the same
-file, byte for byte, as the one from run t05, since the layout did not
-change.
+file, byte for byte, as the one from run t05. Release run r04 routed the
+same layout (its DEFs are byte-identical), so the picture stands for
+release 1.1 too.
 
-## Status: release 1.0, signed off
+## Status: release 1.1, signed off
 
-**Release 1.0 is commit f838f0f, and it is signed off.** From a clean
+**Release 1.1 is commit 8694ba4, and it is signed off.** From a clean
 checkout with an empty build folder, `make signoff` built both levels to
 GDS and gave **SIGNOFF PASS for `sce_core` (28 checks) and for
 `rognac_sce` (29 checks)**, recorded, with the die-area goals in; then
 `signoff run --release` gave SIGNOFF PASS at both levels (29 and 30
 checks), and every own check passed (scripts/check_flow.py --strict 8 of
 8, scripts/check_targets.py 14 of 14). `make handoff` then built the 22
-hand-off files (run r03, runs/release-1.0.rst; verdict lines in
-runs/excerpts/). signoff/pending is empty. The commits after f838f0f
+hand-off files (run r04, runs/release-1.1.rst; verdict lines in
+runs/excerpts/). signoff/pending is empty. The commits after 8694ba4
 change only the records and documents.
 
+Release 1.1 differs from release 1.0 (commit f838f0f, run r03,
+runs/release-1.0.rst) only in the bench and the documents. The bench
+test `axi_edges` checks the AXI reset timing at its exact edges, and the
+specification gives the proof for the surviving mutant. The layout is
+unchanged.
+
 The targets of the specification against the release run's figures
-(r03, commit f838f0f) are given below.
+(r04, commit 8694ba4) are given below.
 
 | Target | Limit | Core `sce_core` | Top `rognac_sce` | Source |
 |---|---|---|---|---|
-| Setup, every mode and corner | >= 0 | +57.8 ps | +0.45 ps | sign-off `slack`, r03 |
-| Hold, every mode and corner | >= 0 | +12.0 ps | +1.69 ps | sign-off `slack`, r03 |
-| Static IR drop per rail | 1.5% per level | 0.85% | 1.29% (VDD) / 0.91% (VSS) | sign-off `ir`, r03 |
-| Die area | core <= 27,000, top <= 193,000 um2 | 26,291 um2 | 192,083 um2 | sign-off `goals`, r03 |
-| DRC | 0 | 0 | 0 (386 of 1,927 windows drawn) | sign-off `drc`, r03 |
-| Mutants caught | 85%, control 70% | 100%, 100% | 96.7%, 100% | sign-off `mutants`, r03 |
-| Lines and branches covered | 90% | 100% / 100% | 100% / 99.4% | sign-off `coverage`, r03 |
-| Flat setup and hold across the hierarchy, func and shift, SS and FF | >= 0 | | +0.4 ps setup, +2.7 ps hold (worst) | scripts/flat_timing.tcl, r03 |
-| Flow's own final report | >= 0 | +51.1 / +13.4 ps | +0.5 / +2.8 ps | scripts/check_flow.py --strict, r03 |
-| Every instance on the approved list | 0 off the list | 0 | 0 | scripts/check_cells.py, r03 |
-| SLVT share of standard cells | <= 35% | 14.8% | 12.7% | scripts/check_cells.py, r03 |
-| Throughput, workload run | >= 30.4 MACs/cycle | 31.99 | 31.99 | sign-off `bench`, r03 |
-| Flit at north pins to line buffer | <= 6 cycles | 6 (E1+5) | | scripts/latency_check.sh, r03 |
-| Channels between cores | <= 12 um | | 11.664 and 11.88 um | scripts/check_floorplan.py, r03 |
-| Scan chains | 8 per core, 4 at the top | 8 x 900 | 52 in all | scripts/scan_shift_sim.py, r03 |
-| Clock insertion, mean, SS / FF | | 230 / 138 ps (core's own) | top 456 / 251 ps, cores 449 / 263 ps | make handoff-clock, r03 |
-| Workload power, TT | | 102.3 mW | 641.1 mW (cluster, 3.34 W/mm2, estimate) | sign-off `power`, r03 |
-| Placed standard cells | 42,000 / 32,000 estimated | 36,815 | 56,205 | sign-off `placement`, r03 |
+| Setup, every mode and corner | >= 0 | +57.8 ps | +0.45 ps | sign-off `slack`, r04 |
+| Hold, every mode and corner | >= 0 | +12.0 ps | +1.69 ps | sign-off `slack`, r04 |
+| Static IR drop per rail | 1.5% per level | 0.85% | 1.29% (VDD) / 0.91% (VSS) | sign-off `ir`, r04 |
+| Die area | core <= 27,000, top <= 193,000 um2 | 26,291 um2 | 192,083 um2 | sign-off `goals`, r04 |
+| DRC | 0 | 0 (54 of 270 windows drawn) | 0 (386 of 1,927 windows drawn) | sign-off `drc`, r04 |
+| Mutants caught | 85%, control 70% | 100%, 100% | 96.7%, 100% | sign-off `mutants`, r04 |
+| Lines and branches covered | 90% | 100% / 100% | 100% / 100% | sign-off `coverage`, r04 |
+| Flat setup and hold across the hierarchy, func and shift, SS and FF | >= 0 | | +0.4 ps setup, +2.7 ps hold (worst) | scripts/flat_timing.tcl, r04 |
+| Flow's own final report | >= 0 | +51.1 / +13.4 ps | +0.5 / +2.8 ps | scripts/check_flow.py --strict, r04 |
+| Every instance on the approved list | 0 off the list | 0 | 0 | scripts/check_cells.py, r04 |
+| SLVT share of standard cells | <= 35% | 14.8% | 12.7% | scripts/check_cells.py, r04 |
+| Throughput, workload run | >= 30.4 MACs/cycle | 31.99 | 31.99 | sign-off `bench`, r04 |
+| Flit at north pins to line buffer | <= 6 cycles | 6 (E1+5) | | scripts/latency_check.sh, r04 |
+| Channels between cores | <= 12 um | | 11.664 and 11.88 um | scripts/check_floorplan.py, r04 |
+| Scan chains | 8 per core, 4 at the top | 8 x 900 | 52 in all | scripts/scan_shift_sim.py, r04 |
+| Clock insertion, mean, SS / FF | | 230 / 138 ps (core's own) | top 456 / 251 ps, cores 449 / 263 ps | make handoff-clock, r04 |
+| Workload power, TT | | 102.3 mW | 641.1 mW (cluster, 3.34 W/mm2, estimate) | sign-off `power`, r04 |
+| Placed standard cells | 42,000 / 32,000 estimated | 36,815 | 56,205 | sign-off `placement`, r04 |
 
 The cluster places 6 x 36,815 + 56,205 = 277,095 standard cells (tap,
 filler and decap cells excluded) against the 284,000 that the
@@ -91,15 +98,18 @@ None of these stops sign-off; each is a weakness to know of.
   No legal reset can show it: the proof is in doc/specification.rst,
   section 5.2, and doc/design_review.rst, case 28, gives the bench test
   `reset_hold` and a probe with shortened resets.
-- The top's DRC ran on 386 of 1,927 windows, as the sign-off command
-  draws them.
+- DRC ran on the windows that the sign-off command draws, 54 of 270 at
+  the core and 386 of 1,927 at the top. Markers of the rules that the
+  kit's stock blocks break are counted but not judged.
 - The SRAM macros have typical-only timing views; paths through them and
   every view that times them are estimates, and their power is the
   placeholder figure plus the specification's per-macro power.
 - The bench's Verilator build compiles for 20 to 30 minutes on this
   machine (one very long trigger function), so `make test` runs the
   four-state simulator only; the Verilator runs are sign-off's bench
-  check, which builds them its own way in about a minute.
+  check, which builds them its own way in about a minute. Built at
+  `-O0`, the bench compiled in under 3 minutes, but its twelve runs
+  then took 92 s against the script's budget of 40 s.
 
 ## Build and test
 
