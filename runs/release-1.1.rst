@@ -67,12 +67,27 @@ throughput, workload run                    31.99 MACs/cyc   31.99 MACs/cyc
 The survivor is the same mutant of the collector's side-buffer valid
 reset, which no legal reset can show (specification, section 5.2).
 
-4 Not Done or Open
+4 Further DRC Draws
+===================
+
+The sign-off command checks a fifth of a die's 10 um windows, drawn by
+its seed. The DRC check alone was run again on the r04 layouts with
+other seeds (``signoff run ... --only drc --seed N``, 4 threads). The
+windows of each draw were counted from the centres of their M2 shapes.
+
+=========  ==========  ================  ==================  ===========
+Level      Seeds       Windows a draw    Distinct windows    Result
+=========  ==========  ================  ==================  ===========
+sce_core   1 to 5      54 of 270         129 of 270          PASS each
+=========  ==========  ================  ==================  ===========
+
+5 Not Done or Open
 ==================
 
 * The DRC deck ran on the windows that the sign-off command draws: 54 of
-  270 at the core and 386 of 1,927 at the top. Markers of the rules
-  that the kit's stock blocks break are counted but not judged.
+  270 at the core in the release run (129 over five draws) and 386 of
+  1,927 at the top. The other windows were not checked. Markers of the
+  rules that the kit's stock blocks break are counted but not judged.
 * The SRAM views are typical-only. Every view that times an SRAM is an
   estimate, as the manifest marks.
 * The top's margins are thin: setup +0.45 ps at the NoC inputs and hold

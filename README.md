@@ -129,10 +129,11 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 | `python3 scripts/check_targets.py` | the project's own checks: flat timing in both modes at both corners, scan shift, four-state reset, latency, floorplan, cells |
 
 `build/` should be a link to a folder outside the checkout, such as
-`/var/cache/rognac/build`; CI starts with an empty one. `.ci/run` (which calls `make ci`) passed on commit
-64af4e8 in 20.5 minutes, from a fresh clone with an empty build folder
-and an empty HOME; the commits after it change only the hand-off SDC
-writer and documents, which `make ci` does not run.
+`/var/cache/rognac/build`; CI starts with an empty one. `.ci/run`
+(which calls `make ci`) passed on commit 8694ba4 (release 1.1) in 31
+minutes, from a fresh clone with an empty build folder and an empty
+HOME, beside other runs on the same machine. The commits after it
+change only the records and documents.
 
 ## Hand-off
 
