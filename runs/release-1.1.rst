@@ -75,18 +75,24 @@ its seed. The DRC check alone was run again on the r04 layouts with
 other seeds (``signoff run ... --only drc --seed N``, 4 threads). The
 windows of each draw were counted from the centres of their M2 shapes.
 
-=========  ==========  ================  ==================  ===========
-Level      Seeds       Windows a draw    Distinct windows    Result
-=========  ==========  ================  ==================  ===========
-sce_core   1 to 5      54 of 270         129 of 270          PASS each
-=========  ==========  ================  ==================  ===========
+==========  ========  ==============  ================  =========
+Level       Seeds     Windows a draw  Distinct windows  Result
+==========  ========  ==============  ================  =========
+sce_core    1 to 5    54 of 270       129 of 270        PASS each
+rognac_sce  1 and 2   386 of 1,927    568 of 1,927      PASS each
+==========  ========  ==============  ================  =========
+
+One or two windows of each top draw share a rounded centre with
+another, so the distinct counts are lower bounds. The top's second draw
+took 73 minutes.
 
 5 Not Done or Open
 ==================
 
 * The DRC deck ran on the windows that the sign-off command draws: 54 of
   270 at the core in the release run (129 over five draws) and 386 of
-  1,927 at the top. The other windows were not checked. Markers of the
+  1,927 at the top (568 over two draws). The other windows were not
+  checked. Markers of the
   rules that the kit's stock blocks break are counted but not judged.
 * The SRAM views are typical-only. Every view that times an SRAM is an
   estimate, as the manifest marks.

@@ -99,8 +99,11 @@ None of these stops sign-off; each is a weakness to know of.
   section 5.2, and doc/design_review.rst, case 28, gives the bench test
   `reset_hold` and a probe with shortened resets.
 - DRC ran on the windows that the sign-off command draws, 54 of 270 at
-  the core and 386 of 1,927 at the top. Markers of the rules that the
-  kit's stock blocks break are counted but not judged.
+  the core and 386 of 1,927 at the top. Further draws with other seeds
+  passed too, 129 core windows over five draws and 568 top windows over
+  two (runs/release-1.1.rst, section 4); the other windows were not
+  checked. Markers of the rules that the kit's stock blocks break are
+  counted but not judged.
 - The SRAM macros have typical-only timing views; paths through them and
   every view that times them are estimates, and their power is the
   placeholder figure plus the specification's per-macro power.
