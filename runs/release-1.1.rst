@@ -92,8 +92,8 @@ took 73 minutes.
 * The DRC deck ran on the windows that the sign-off command draws: 54 of
   270 at the core in the release run (129 over five draws) and 386 of
   1,927 at the top (568 over two draws). The other windows were not
-  checked. Markers of the
-  rules that the kit's stock blocks break are counted but not judged.
+  checked. Markers of the rules that the kit's stock blocks break are
+  counted but not judged.
 * The SRAM views are typical-only. Every view that times an SRAM is an
   estimate, as the manifest marks.
 * The top's margins are thin: setup +0.45 ps at the NoC inputs and hold
