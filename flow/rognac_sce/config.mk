@@ -95,9 +95,17 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# The band's tree takes the buffers of the cores' trees, so that band and
+# cores scale alike between the corners. With the tree builder's own
+# choice (RVT, 1.82 from FF to SS against the cores' LVT 1.66) the cores
+# came 12 ps after the band at FF while balanced at SS.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L
+
 # Hold is judged flat across the core boundary later, where it reads a
-# few ps worse than against the core's timing views.
-export HOLD_SLACK_MARGIN = 25
+# few ps worse than against the core's timing views. At 25 ps the margin
+# also padded almost every scan path between band registers (5,381 of
+# the 6,854 hold buffers after the tree drove a scan input).
+export HOLD_SLACK_MARGIN = 12
 
 # ===================================================================
 # Routing and reports
