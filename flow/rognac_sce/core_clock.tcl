@@ -9,8 +9,9 @@
 # later at the slow corner than the band's on average, and the lower
 # row 20 ps later, so the mean that the port budgets count from moved
 # when the cores were timed flat. The buffers that clock cores alone
-# take faster flavours, leaf first, until each core's mean meets the
-# band's. The swaps keep footprint and pins, so the routing stands.
+# take faster or slower flavours, leaf first, until each core's mean
+# meets the band's. The swaps keep footprint and pins, so the routing
+# stands.
 
 namespace eval core_clock {
   variable master_name sce_core
@@ -42,21 +43,20 @@ proc core_clock::arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# The core's own mean register latency from its view: the midpoint of
-# the shortest and longest clock tree path at the smallest input slew
-proc core_clock::view_latency {library} {
-  set file [open $library]
+# The core's mean register latency, written beside its view by the
+# core's view step (flow/sce_core/views.tcl)
+proc core_clock::mean_latency {library} {
+  set name [file rootname $library].latency
+  if {![file exists $name]} {
+    error "core_clock: no $name"
+  }
+  set file [open $name]
   set text [read $file]
   close $file
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)}]
-    if {![regexp $pattern $text -> first]} {
-      error "core_clock: no $type in $library"
-    }
-    lappend values $first
+  if {![regexp -line {^mean_ps ([0-9.]+)$} $text -> value]} {
+    error "core_clock: no mean_ps in $name"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return $value
 }
 
 proc core_clock::band_mean {corner} {
@@ -246,6 +246,41 @@ proc core_clock::balance {slow fast slow_latency fast_latency swap_proc} {
       set changed 1
     }
   }
+  # Cores earlier than the band by more than the tolerance: the buffer
+  # nearest them takes one flavour slower, SL to L to R, undone where a
+  # core comes later than the band by more than the tolerance
+  set slowed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach entry $order {
+      lassign $entry name cores
+      set early 1
+      foreach core $cores {
+        if {$band - [dict get $means $core] <= $tolerance} { set early 0 }
+      }
+      if {!$early} continue
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      set slower [dict get {SL L L R R ""} [regsub {^.*_75t_} $master ""]]
+      if {$slower eq ""} continue
+      $swap_proc $inst [regsub {_75t_(R|L|SL)$} $master "_75t_$slower"]
+      set now [core_means $slow $slow_latency]
+      set over 0
+      foreach core $cores {
+        if {[dict get $now $core] > $band + $tolerance} { set over 1 }
+      }
+      if {$over} {
+        $swap_proc $inst $master
+        continue
+      }
+      set means $now
+      incr slowed
+      set changed 1
+    }
+  }
+  incr swaps $slowed
+
   report balanced $slow $band $means
   report balanced $fast [band_mean $fast] [core_means $fast $fast_latency]
   puts "core_clock: $band_swaps band and $swaps core branch buffer swaps"

@@ -109,8 +109,8 @@ proc view_library {libraries name} {
   error "eco.tcl: no $name among the libraries"
 }
 core_clock::balance slow fast \
-  [core_clock::view_latency [view_library $::env(SLOW_LIB_FILES) sce_core_slow.lib]] \
-  [core_clock::view_latency [view_library $::env(FAST_LIB_FILES) sce_core_fast.lib]] swap
+  [core_clock::mean_latency [view_library $::env(SLOW_LIB_FILES) sce_core_slow.lib]] \
+  [core_clock::mean_latency [view_library $::env(FAST_LIB_FILES) sce_core_fast.lib]] swap
 
 # ===================================================================
 # Setup at the slow corner
@@ -223,6 +223,30 @@ foreach inst [slew_drivers] {
 }
 
 # ===================================================================
+# Buffers at core outputs
+# ===================================================================
+
+# A core output drives the top's wire with the core's own port buffer.
+# Where a path still short of setup leaves a core output on a net of
+# more than 20 fF, a strong buffer beside the core's pin takes over the
+# net, and both nets route again with the hold buffers below.
+set port_buffer  BUFx6f_ASAP7_75t_SL
+set port_net_cap 20.0
+set port_buffered {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                    -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    if {![get_property [get_cells -of_objects $pin] is_macro]} break
+    set net [get_nets -of_objects $pin]
+    set cap [expr {[$net capacitance [sta::find_corner slow] max] * 1e15}]
+    if {[get_full_name $net] in $port_buffered || $cap <= $port_net_cap} break
+    lappend port_buffered [get_full_name $net] $pin
+    break
+  }
+}
+# ===================================================================
 # Hold buffers
 # ===================================================================
 
@@ -239,7 +263,7 @@ foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hol
   lappend short [get_property $path_end endpoint]
 }
 
-if {[llength $short] || [llength $resized]} {
+if {[llength $short] || [llength $resized] || [llength $port_buffered]} {
   source [file join [file dirname [info script]] route.tcl]
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
@@ -273,6 +297,23 @@ if {[llength $short] || [llength $resized]} {
       }
     }
     puts "eco: [get_full_name $inst] resized to [get_property $inst ref_name] for slew"
+  }
+
+  # The buffer stands at the core's pin; its output takes every load
+  set port_buffers 0
+  foreach {name pin} $port_buffered {
+    set db_net [sta::sta_to_db_net [get_nets $name]]
+    if {[$db_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$db_net getWire]
+    }
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+    set loads [concat $loads [get_ports -quiet -of_objects [get_nets $name] -filter "direction == output"]]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $port_buffer -load_pins $loads -location $location \
+      -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers
+    puts [format "eco: %s eco_port_%d beside %s" $port_buffer $port_buffers [get_full_name $pin]]
+    incr port_buffers
   }
 
   set buffers 0

@@ -87,7 +87,7 @@ $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
 TOP_ECO := $(TOP_BUILD)/eco
 
 $(TOP_STAMPS)/eco: $(TOP_STAMPS)/route FORCE
-	$(call staged,$@,$(TOP_RESULT)/5_route.odb $(TOP_SETTINGS),\
+	$(call staged,$@,$(TOP_RESULT)/5_route.odb $(TOP_SETTINGS) $(TOP_CORE_VIEWS)/sce_core_slow.latency $(TOP_CORE_VIEWS)/sce_core_fast.latency,\
 	  mkdir -p $(TOP_ECO) && \
 	  STAGE_ODB=$(TOP_RESULT)/5_route.odb STAGE_DEF=$(TOP_ECO)/5_route.def \
 	    $(call pnr_run,flow/rognac_sce/write_def.tcl,$(TOP_ECO)/5_route.def.log) && \

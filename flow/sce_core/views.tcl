@@ -22,6 +22,28 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 report_checks -path_delay min_max -format end
+
+# Mean clock latency of the core's registers, midway between early and
+# late arrival. The top's balance brings the cores' registers to the
+# band's mean with it; the model's clock tree paths give only the
+# earliest and latest register, whose midpoint lay 8 ps above the mean.
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins -clock clk] {
+  # The SRAMs are left out, as in the insertion figures of the records
+  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq ""} continue
+  set sum [expr {$sum + ($early + $late) / 2.0}]
+  incr count
+}
+if {$count == 0} {
+  error "views.tcl: no register of clk has a clock arrival"
+}
+set file [open $view_dir/sce_core_$corner.latency w]
+puts $file [format "# Written by flow/sce_core/views.tcl: mean clock latency of the core's registers, ps\nregisters %d\nmean_ps %.3f" $count [expr {$sum / $count}]]
+close $file
 write_timing_model -library_name sce_core_$corner $view_dir/sce_core_$corner.lib
 
 if {$corner eq "slow"} {
