@@ -175,17 +175,81 @@ passed the other way is qualified with the phase so that it acts in one
 ``shift`` the gate is held open by ``test_mode`` and no ``clk_axi`` is
 defined.
 
-The trees are those of release 1.1. The core's tree is six levels of
-LVT BUFx12 and BUFx8 over 20 um leaves, 230 ps at SS, and the top's
-tree, built by the tree builder with RVT buffers, reaches the core clock
-pins after about 230 ps and clocks the band with the cores' registers,
-456 ps after the ``clk`` pin at SS (integration notes, section 4.1).
+The trees are those of release 1.2. The core's tree is that of release
+1.1: six levels of LVT BUFx12 and BUFx8 over 20 um leaves, 223 ps at SS
+and 134 ps at FF from its clock pin to the mean register (229.5 and
+137.2 ps with the port driver of the core's constraints, as the run
+records give the core's own insertion).
 
-The plan below was drawn up to shorten the insertion delay, was
+The top's tree is built by the tree builder from the same two buffers,
+LVT BUFx12 and BUFx8, so that the band's tree and the cores' trees scale
+alike between the corners. In release 1.1 the tree builder chose RVT
+buffers for the band, whose tree scaled by 1.82 from FF to SS against
+the core's 1.66, and the cores' registers lay 12 ps after the band's at
+FF while the two were balanced at SS. The tree reaches the core clock
+pins after 215 to 226 ps at SS (late arrival), and clocks the band with
+the cores' registers through the core's timing view.
+
+On the routed top, the ECO balances band and cores at SS by flavour
+swaps, which keep footprint and routing:
+
+* While the band's registers lie later than the cores' mean by more
+  than 2 ps, whole levels of the band's own buffers take one flavour
+  faster, from the root down; a level that would take the band more
+  than 2 ps under the cores' mean is set back. In run k07 this took
+  levels 3 to 7 of the band's tree, 27 buffers, to SLVT.
+* Each buffer that clocks cores alone then takes one flavour faster
+  where all its cores lie more than 2 ps after the band, or one flavour
+  slower where all lie more than 2 ps before it, nearest the cores
+  first, and is set back where a core would pass the band by more than
+  2 ps.
+
+A core's registers count as its clock pin's arrival, midway between
+early and late, plus the core's mean register latency, which the core's
+view step writes beside each timing view (``sce_core_CORNER.latency``).
+The view's clock tree paths give only the earliest and latest register,
+and their midpoint lay 8 ps above the mean.
+
+The flow's hold margin at the top is 12 ps. Release 1.1 used 25 ps,
+set for the paths across the core boundary, and 5,381 of its 6,854 hold
+buffers after the tree padded scan inputs between band registers; flat
+timing across the boundary reads within 1 ps of the flow's final hold
+there (clock run k00).
+
+The figures of release 1.2 are listed below, in ps, with release 1.1's,
+from the routed layouts (clock runs k00 and k07; the release run's are
+in its record). Insertion is the mean register arrival, midway between
+its early and late value, from the ``clk`` pin at the top and from the
+core's clock pin in the core. The port budgets' reference register gets
+no reconvergence credit, so a NoC input pays 5% derate on the reference
+and 5% on its own register, 10% of the insertion in all, at setup as at
+hold.
+
+==================================================  =========  =========  =========  =========
+Figure                                              1.1 SS     1.1 FF     1.2 SS     1.2 FF
+==================================================  =========  =========  =========  =========
+Core's own insertion, mean register                 223        134        223        134
+Core clock pins, late arrival                       227-244    121-147    215-226    129-144
+Cores' registers, flat                              449        263        437        264
+Band's registers                                    456        251        434        261
+Cores' mean less the band's                         -7         +12        +3         +3
+Derate on a NoC input (10% of the insertion)        46         25         43         26
+==================================================  =========  =========  =========  =========
+
+The band is 22 ps earlier at SS and 10 ps later at FF than in release
+1.1, since the LVT tree scales less between the corners than the RVT
+tree did. The NoC inputs' setup and hold share one window, the period
+less the budget, the uncertainties, the derate and the spread of the
+path between SS and FF; hold repair moves margin from setup to hold
+within it. Measured margins are given in the run records and the
+README.
+
+The plan below was drawn up first to shorten the insertion delay, was
 reviewed (design review, cases 44 to 54) and was tried in runs k01 to
 k06. It was not adopted: the layouts built by it shortened the
 insertion by up to 100 ps at SS, but none closed the top's timing, so
-the trees stay as described above.
+release 1.2 keeps the core's tree and changes only the top's buffers
+and balance, as described above.
 
 In the plan, both levels build their trees from the SLVT buffers BUFx8
 to BUFx24, so that the band's tree and the cores' trees scale alike
