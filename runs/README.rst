@@ -37,6 +37,7 @@ k03     top       3b21081     grt       n/a            n/a         n/a          
 k04     both      55fa30c     eco       -27.7          -79.7       +8.5         0      41 tracks    51,549 top cells
 k05     top       2b9a587     eco       -6.9           n/a         +8.5         0      41 tracks    ECO's own figures
 k06     top       b68a9aa     eco       +2.8           n/a         -12.5        0      12 tracks    ECO's own figures
+k07     top       dca403c     eco       +3.62          0           +7.50        0      4 tracks     50,712 top cells
 ======  ========  ==========  ========  =============  ==========  ===========  =====  ===========  ==========================
 
 The records are:
@@ -85,6 +86,10 @@ The records are:
   rounds; setup still short)
 * k06: ``clock-06-core-kept.rst`` (the core's tree kept, the top's
   changes alone; hold short)
+* k07: ``clock-07-lvt.rst`` (the core kept; the top's tree from the
+  cores' LVT buffers, hold margin 12 ps, balance on the core's measured
+  mean latency, a buffer at a long core output; cores and band within
+  3 ps at SS and FF; merged into main)
 
 The flows of runs k01 to k06 stand on the branches clock-a1, clock-a2,
 clock-a3, clock-a5, clock-a7 and clock-a12 of this repository, as their
