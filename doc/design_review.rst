@@ -425,9 +425,12 @@ changed clock plan (specification, section 5.1) was then given a review
 of its own by a reviewer with no part in it, working from the
 requirements and the changed sections, with concrete cases worked
 through it (cases 44 to 54). Runs are named as in runs/README.rst.
-No layout built by the plan closed the top's timing (runs k01 to k06),
-so the trees stay as in release 1.1 and cases 41 to 43 stay open
-(README, open items). Each fix below names the run that tried it.
+No layout built by the plan closed the top's timing (runs k01 to k06).
+Release 1.2 keeps the core's tree and changes the top's buffers, hold
+margin and balance (run k07, release run r05). That changed section was
+given one more review by a reviewer with no part in it, with the
+measured figures of run k07 (cases 55 to 66). Each fix below names the
+run that tried it.
 
 .. list-table::
    :header-rows: 1
@@ -446,11 +449,17 @@ so the trees stay as in release 1.1 and cases 41 to 43 stay open
        metal ECO in the band would reopen the margins.
      - serious for hand-off
      - Shorter insertion at both levels: SLVT trees, the core's tree on
-       M5 and M6, and a trunk to the core clock pins (specification,
-       section 5.1). Tried, not adopted: the insertion fell to 352 ps
-       at SS, but the paths between band and cores lost their margin.
-     - runs k00 (before) and k01 to k06: insertion per level at SS and
-       FF, top setup and hold per mode and corner, flat timing. Open.
+       M5 and M6, and a trunk to the core clock pins. Tried, not
+       adopted: the insertion fell to 352 ps at SS, but the paths
+       between band and cores lost their margin. Release 1.2: the top's
+       tree from the cores' LVT buffers and the balance on the routed
+       top (specification, section 5.1): band 434 ps and cores 437 ps at
+       SS, but 261 and 264 ps at FF, later than 1.1's band.
+     - runs k00 (before), k01 to k06, k07 and r05: insertion per level
+       at SS and FF, top setup and hold per mode and corner, flat
+       timing. Margins widened (run k07: +3.6 ps setup, +7.5 ps hold);
+       the aims of +10 ps setup and a shorter FF insertion are missed.
+       Open.
    * - 42
      - At FF the cores' registers lay 12 to 13 ps later than the
        band's, because the core's LVT tree scales by 1.66 between the
@@ -459,9 +468,12 @@ so the trees stay as in release 1.1 and cases 41 to 43 stay open
      - minor
      - Both trees from the SLVT buffers; the balance on the routed top
        judges each core at both corners. Tried, not adopted: the routed
-       trunk left the cores 31 ps early to 28 ps late at FF.
-     - flat clock arrival by level at SS and FF, runs k00, k04 and k06.
-       Open.
+       trunk left the cores 31 ps early to 28 ps late at FF. Release
+       1.2: both trees from LVT BUFx12 and BUFx8.
+     - flat clock arrival by level at SS and FF, runs k00, k04, k06,
+       k07 and r05. The cores' mean lies 3.0 ps after the band's at
+       both corners (k07). Closed for the mean; single cores stay
+       outside 5 ps (cases 55 and 56).
    * - 43
      - The top placed 56,205 cells against 35,475 synthesized, with no
        breakdown. Of the 9,538 hold buffers, most padded scan inputs
@@ -472,7 +484,9 @@ so the trees stay as in release 1.1 and cases 41 to 43 stay open
        (scripts/closure_figures.py, run k00). A flow hold margin of
        12 ps at the top was tried with the shorter trees and halved the
        hold buffers (4,554 against 9,538); not adopted with them.
-     - cells by kind, runs k00 and k04. Open.
+       Release 1.2 takes the 12 ps margin.
+     - cells by kind, runs k00, k04, k07 and r05: 4,119 hold buffers
+       and 50,712 placed cells at the top (k07). Closed.
    * - 44
      - The trunk's rule of four times the width is not in the width
        tables of M4 to M7 (0.024 or 0.032 um, then five times that),
@@ -567,3 +581,115 @@ so the trees stay as in release 1.1 and cases 41 to 43 stay open
      - The text takes the built 469.6 um; no shielding command exists in
        the flow, so none is used.
      - none, text only
+   * - 55
+     - The balance judges SS only and stops where a branch has no
+       flavour left. Flat, against the band, the cores lie -3.7 to
+       +7.4 ps at SS and -2.8 to +12.9 ps at FF (core 5); core 4 ends
+       8.1 ps early and core 1 2.8 ps early by the balance's own
+       measure, outside its 2 ps tolerance.
+     - serious
+     - The specification now gives the offsets per core at both
+       corners and says that the balance can stop outside its
+       tolerance. Proposed, not built for release 1.2: reject a swap
+       that takes a core past a stated FF limit, and judge both
+       corners. The paths still close: band to core hold at FF +45.6 ps,
+       core to band setup at SS +19.9 ps.
+     - flat means per core (closure figures ``flat.func.*.clock.clk.coreN``),
+       runs k07 and r05. Open.
+   * - 56
+     - The core's mean latency is written with an ideal edge at its
+       clock pin, while the top gives the pin 13 to 22 ps of slew at
+       SS. The balance then counts each core 3.0 to 6.4 ps earlier than
+       flat timing at SS (1.6 to 3.3 ps at FF), growing with the pin's
+       slew, more than its 2 ps tolerance; it is the +3 ps left between
+       cores and band.
+     - serious
+     - The specification states it. Proposed, not built for release
+       1.2: write the latency at the slew that the top gives the pin,
+       or balance on flat arrivals.
+     - the ECO's ``balanced`` line against the flat means per core,
+       within 1 ps; run k07. Open.
+   * - 57
+     - The section gave LVT scaling as the cause of the band's 22 ps
+       at SS. After the tree the LVT band stood at 454.1 / 266.6 ps;
+       the ECO's faster levels moved it 20.1 ps at SS and 5.9 ps at FF,
+       and left 30 SLVT and one RVT buffer in the top's tree.
+     - minor
+     - The specification says so. An FF check after the band's swaps
+       was not added.
+     - ECO log of runs k07 and r05. Text done; FF check open.
+   * - 58
+     - The view's tree path midpoint was said to lie 8 ps above the
+       mean: that holds against 229.5 ps at SS only. Against the
+       222.9 / 134.2 ps that the balance uses it is 14.9 ps at SS and
+       7.4 ps at FF.
+     - minor
+     - The specification gives both corners and the basis.
+     - none, text only. Done.
+   * - 59
+     - The port budgets' reference is picked over the top's registers.
+       The mean over all registers, cores included, lies 2.5 ps after
+       the band's at both corners, and the flat sessions reuse the
+       top's reference, so their agreement at the NoC inputs is built
+       in. A reference at the flat mean would take about 2.6 ps of NoC
+       setup (an estimate, not a run).
+     - minor
+     - None: sign-off picks the reference over the top's registers, as
+       the integration notes (section 4.2) state.
+     - none. Open as a weakness of the flat check.
+   * - 60
+     - The NoC window was given in words only.
+     - minor
+     - The specification gives the window's terms, the worst slacks and
+       the 55 hold buffers at 36 inputs in a table.
+     - run k07. Done.
+   * - 61
+     - The 1.1 column's core insertion of 223 / 134 ps has no source in
+       the 1.1 record (229.5 / 137.2 ps, with the port driver), and the
+       plan's table prints 230 / 137.
+     - note
+     - The row says it is the same core, measured by the view step;
+       the text gives both bases.
+     - none, text only. Done.
+   * - 62
+     - The top's layout settings still say that flat hold reads a few
+       ps worse than against the core's views, where the section says
+       within 1 ps (band to core hold 103.6 ps at SS top and flat, core
+       to band 43.0 at FF). NoC hold at FF ends at +7.5 ps, under the
+       flow's 12 ps margin and over the ECO's 6 ps.
+     - minor
+     - The settings' comment is left as it is in release 1.2, since it
+       is one of the layout's inputs; to be mended with the next layout
+       change.
+     - run k07. Open.
+   * - 63
+     - The ECO's balance swaps flavours without the approved-cell check
+       that the ECO's own swaps apply.
+     - note
+     - The placement check of sign-off and scripts/check_targets.py
+       found no cell outside the approved list on the released layout.
+     - runs k07 and r05 (cells check). Open in the script.
+   * - 64
+     - Clock power was not measured, and the band's buffers went from
+       RVT to LVT, 30 of them SLVT, so leakage rises while the tree
+       has 481 buffers against 574.
+     - minor
+     - Sign-off's power check at both levels in the release run.
+     - run r05 (power, clock network). See its record.
+   * - 65
+     - The ECO's log ends at -17.35 ps of setup where the final report
+       reads +3.6 ps.
+     - note
+     - The ECO's closing report reads the extraction made before its
+       edits, in which the new buffer and hold nets have no parasitics
+       and the rerouted core output keeps its old 38 fF; the final
+       report extracts the routed top anew. This cause was not
+       confirmed by a separate session.
+     - run k07, final report. Open.
+   * - 66
+     - The uncertainties, port budgets, cell count and approved list
+       hold; the SLVT share is 14.7% at the top and 14.8% in the core,
+       against 35%.
+     - note
+     - none
+     - runs k07 and r05. Checked.

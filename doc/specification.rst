@@ -206,9 +206,16 @@ swaps, which keep footprint and routing:
 
 A core's registers count as its clock pin's arrival, midway between
 early and late, plus the core's mean register latency, which the core's
-view step writes beside each timing view (``sce_core_CORNER.latency``).
-The view's clock tree paths give only the earliest and latest register,
-and their midpoint lay 8 ps above the mean.
+view step writes beside each timing view (``sce_core_CORNER.latency``,
+222.9 ps at SS and 134.2 ps at FF). The view's clock tree paths give
+only the earliest and latest register, and their midpoint (237.8 ps at
+SS, 141.6 ps at FF) lies 14.9 and 7.4 ps above that mean. The mean is
+taken with an ideal edge at the core's clock pin, while the top gives
+the pin 13 to 22 ps of slew at SS, so the balance counts each core 3 to
+6 ps earlier at SS (2 to 3 ps at FF) than flat timing does; the balance
+judges SS only, and stops where a branch has no flavour left. Both
+leave cores outside its 2 ps tolerance (design review, cases 55 and
+56).
 
 The flow's hold margin at the top is 12 ps. Release 1.1 used 25 ps,
 set for the paths across the core boundary, and 5,381 of its 6,854 hold
@@ -228,7 +235,7 @@ hold.
 ==================================================  =========  =========  =========  =========
 Figure                                              1.1 SS     1.1 FF     1.2 SS     1.2 FF
 ==================================================  =========  =========  =========  =========
-Core's own insertion, mean register                 223        134        223        134
+Core's own insertion, mean register (same core)     223        134        223        134
 Core clock pins, late arrival                       227-244    121-147    215-226    129-144
 Cores' registers, flat                              449        263        437        264
 Band's registers                                    456        251        434        261
@@ -236,12 +243,38 @@ Cores' mean less the band's                         -7         +12        +3    
 Derate on a NoC input (10% of the insertion)        46         25         43         26
 ==================================================  =========  =========  =========  =========
 
-The band is 22 ps earlier at SS and 10 ps later at FF than in release
-1.1, since the LVT tree scales less between the corners than the RVT
-tree did. The NoC inputs' setup and hold share one window, the period
-less the budget, the uncertainties, the derate and the spread of the
-path between SS and FF; hold repair moves margin from setup to hold
-within it. Measured margins are given in the run records and the
+The cores' means per core, less the band's, are listed below in ps
+(run k07, flat).
+
+=======  ======  ======  ======  ======  ======  ======
+Corner   Core 0  Core 1  Core 2  Core 3  Core 4  Core 5
+=======  ======  ======  ======  ======  ======  ======
+SS       +4.2    +0.8    +4.1    +4.9    -3.7    +7.4
+FF       +1.9    -2.8    +3.7    +4.6    -2.2    +12.9
+=======  ======  ======  ======  ======  ======  ======
+
+After the tree, the LVT band stood at 454.1 ps at SS and 266.6 ps at
+FF, 2 ps earlier and 16 ps later than release 1.1's band. The ECO's
+faster levels (LVT to SLVT) then moved it 20.1 ps at SS but only 5.9 ps
+at FF, so most of the band's 22 ps at SS comes from those swaps, and the
+band's tree is no longer of one flavour: 30 of the top's clock buffers
+end SLVT and one RVT.
+
+The NoC inputs' setup and hold share one window. At SS, the period less
+the budget (461 ps), the setup uncertainty (21 ps) and the derate
+(43 ps) leaves 184 ps for the path and the register's setup time; at
+FF, hold needs the uncertainty (8 ps), the derate (26 ps) and the hold
+time. Hold repair moves margin from setup to hold within it.
+
+=========================================  ======================  ======================
+NoC inputs, run k07                        Setup, SS               Hold, FF
+=========================================  ======================  ======================
+worst slack                                +3.6 ps                 +7.5 ps
+worst input                                ``noc_in_flit[162]``    ``noc_in_flit[123]``
+hold buffers that the ECO added            none                    55 at 36 inputs
+=========================================  ======================  ======================
+
+Measured margins of the release are given in its run record and the
 README.
 
 The plan below was drawn up first to shorten the insertion delay, was
