@@ -6,19 +6,19 @@ rognac_sce,bench_pointwise_results_per_cycle,1.002
 rognac_sce,bench_stream_broadcast_flits_per_cycle,1
 rognac_sce,bench_stream_flits_per_cycle,1
 rognac_sce,bench_stride2_cycles_per_pixel,36.01
-rognac_sce,cell_area_um2,8626.81
+rognac_sce,cell_area_um2,8163.36
 rognac_sce,core_area_um2,105019
 rognac_sce,die_area_um2,192083
 rognac_sce,excepted_endpoints,216
 rognac_sce,exceptions,12
-rognac_sce,hold_slack_ns,0.001689
+rognac_sce,hold_slack_ns,0.007504
 rognac_sce,max_delays_ns,5.709
 rognac_sce,period_ns,0.709
-rognac_sce,power_mw,641.141
-rognac_sce,setup_slack_ns,0.000452
+rognac_sce,power_mw,640.396
+rognac_sce,setup_slack_ns,0.003619
 rognac_sce,synth_cells,35475
 rognac_sce,timed_endpoints,45006
-rognac_sce,wire_length_um,834325
+rognac_sce,wire_length_um,842259
 sce_core,bench_cycles,9823
 sce_core,bench_macs_per_cycle,31.99
 sce_core,bench_pointwise_int32_results_per_cycle,0.5
