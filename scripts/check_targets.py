@@ -263,13 +263,13 @@ def summary(name, text):
         "scan": r"^SCAN (PASS|FAIL) \w+:.*",
         "reset": r"^XCHECK (FAIL \d+ of|PASS \d+).*",
         "floorplan": r"^FAIL .*|^FLOORPLAN .*",
-        "flat": r"^FLAT \w+ +(setup|hold) +(worst|across blocks) .*",
+        "flat": r"^FLAT \w+ +(setup|hold) +(worst|across blocks|within blocks) .*",
         "cells": r"^slvt cells .*|^not approved .*",
         "latency": r"^LATENCY .*",
     }
     pattern = patterns[name.split("_")[0]]
     found = [match.group(0) for match in re.finditer(pattern, text, re.M)]
-    return "; ".join(" ".join(line.split()) for line in found[:3])
+    return "; ".join(" ".join(line.split()) for line in found[:6])
 
 
 def run(name, builder):

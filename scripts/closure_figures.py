@@ -364,6 +364,9 @@ def timing_figures(figures, by_name):
             for check, slack, start, end in re.findall(
                     r"^FLAT \S+ (setup|hold) +across blocks +(\S+) ps +from (\S+) to (\S+)", text, re.M):
                 figures.add("%s.%s_across_ps" % (key, check), float(slack), "%s -> %s" % (start, end))
+            for check, slack, start, end in re.findall(
+                    r"^FLAT \S+ (setup|hold) +within blocks +(\S+) ps +from (\S+) to (\S+)", text, re.M):
+                figures.add("%s.%s_within_ps" % (key, check), float(slack), "%s -> %s" % (start, end))
             if mode == "func":
                 for clock, group, count, low, mean, high in re.findall(
                         r"^FLAT \S+ clock (\S+) +(\S+) +registers +(\d+) +min +(\S+) +mean +(\S+) +max +(\S+) ps", text, re.M):
@@ -575,6 +578,12 @@ def rst_table(figures, path, label):
                  "%+.1f" % min(setups) if None not in setups else "n/a"))
     rows.append(("Flat hold, worst of both modes and corners (ps)",
                  "%+.1f" % min(holds) if None not in holds else "n/a"))
+    within_setups = [figures.get("flat.%s.SS.setup_within_ps" % mode) for mode in MODES]
+    within_holds = [figures.get("flat.%s.%s.hold_within_ps" % (mode, corner)) for mode in MODES for corner in CORNERS.values()]
+    rows.append(("Flat setup within the cores, worst, SS (ps)",
+                 "%+.1f" % min(within_setups) if None not in within_setups else "n/a"))
+    rows.append(("Flat hold within the cores, worst (ps)",
+                 "%+.1f" % min(within_holds) if None not in within_holds else "n/a"))
     for level in LEVELS:
         rows.append(("Cells added after synthesis, %s" % level, value("cells.%s.added.all" % level, "%d")))
         rows.append(("Hold buffers, %s" % level, value("cells.%s.added.hold_buffers" % level, "%d")))

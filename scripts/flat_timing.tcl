@@ -180,6 +180,31 @@ foreach min_max {max min} check {setup hold} {
   puts $output $line
 }
 
+# Paths inside the blocks, launched and captured by one block's
+# registers under the top's tree, against the block's own sign-off,
+# which times them from its clock pin alone. A figure, not a verdict:
+# the worst slack above already holds them.
+set block_registers {}
+foreach cell [all_registers -cells] {
+  if {[string match {gen_core\[*} [get_full_name $cell]]} {
+    lappend block_registers $cell
+  }
+}
+foreach min_max {max min} check {setup hold} {
+  set paths [find_timing_paths -from $block_registers -to $block_registers -path_delay $min_max \
+    -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    set line [format "FLAT %-4s %-5s within blocks: no path" $corner $check]
+  } else {
+    set path  [lindex $paths 0]
+    set slack [sta::time_sta_ui [$path slack]]
+    set line [format "FLAT %-4s %-5s within blocks %9.1f ps  from %s to %s" $corner $check $slack \
+      [get_full_name [[$path startpoint] pin]] [get_full_name [[$path endpoint] pin]]]
+  }
+  puts $line
+  puts $output $line
+}
+
 # -------------------------------------------------------------------
 # Clock arrival
 # -------------------------------------------------------------------
