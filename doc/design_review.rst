@@ -683,9 +683,23 @@ run that tried it.
      - The ECO's closing report reads the extraction made before its
        edits, in which the new buffer and hold nets have no parasitics
        and the rerouted core output keeps its old 38 fF; the final
-       report extracts the routed top anew. This cause was not
-       confirmed by a separate session.
-     - run k07, final report. Open.
+       report extracts the routed top anew. Confirmed: the ECO run
+       again on the routed top of run r06 before its edits, in a
+       scratch copy with a path report added, closes at -17.35 ps on
+       ``scan_out[34]``, where core 4's ``scan_out[2]`` pin still
+       carries 40.05 fF and 102.7 ps of slew after the buffer was put
+       beside it. The edited top, read afresh by
+       scripts/eco_extraction_probe.tcl, reads +7.62 ps with the
+       extraction from before the edits (108 new nets without
+       parasitics) and +7.63 ps with the final one, and ``scan_out[34]``
+       is no longer among the worst paths (scan ports +18.5 ps). The
+       probe keeps the port budget reference that the ECO took, so it
+       reads the NoC ports otherwise than the final report (+3.62 ps),
+       which picks the reference anew. The ECO's closing line is
+       therefore not a figure of the layout; the final report and
+       sign-off are.
+     - ECO log and probe sessions on the build of run r06. Closed; the
+       ECO's closing report itself is unchanged.
    * - 66
      - The uncertainties, port budgets, cell count and approved list
        hold; the SLVT share is 14.7% at the top and 14.8% in the core,
