@@ -337,19 +337,23 @@ def write_models(out_dir):
     else:
         cells = read_liberty(paths)
         os.makedirs(out_dir, exist_ok=True)
-        with open(cache + ".tmp", "wb") as handle:
+        # Each process writes its own temporary file: the checks of both
+        # levels run side by side and may both build the cache
+        temporary = "%s.%d.tmp" % (cache, os.getpid())
+        with open(temporary, "wb") as handle:
             pickle.dump({name: cell.__dict__ for name, cell in cells.items()}, handle)
-        os.replace(cache + ".tmp", cache)
+        os.replace(temporary, cache)
     if not os.path.exists(target):
         os.makedirs(out_dir, exist_ok=True)
-        with open(target + ".tmp", "w") as handle:
+        temporary = "%s.%d.tmp" % (target, os.getpid())
+        with open(temporary, "w") as handle:
             handle.write("// Cell models generated from the kit's Liberty functions\n")
             handle.write("`timescale 1ns/1ps\n")
             for name in sorted(cells):
                 handle.write(model_text(cells[name]))
             for name in physical_cells(cells):
                 handle.write("module %s ();\nendmodule\n" % name)
-        os.replace(target + ".tmp", target)
+        os.replace(temporary, target)
     return target, cells
 
 
