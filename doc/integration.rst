@@ -134,9 +134,9 @@ add. The chip's own drop comes on top of it.
 =============  ============  ==========================
 Level          Share         Sign-off reading
 =============  ============  ==========================
-sce_core       1.5%          0.85% (5.96 mV), VDD
-rognac_sce     1.5%          1.29% (9.03 mV), VDD; VSS 0.91%
-cluster        3.0%          2.14%
+sce_core       1.5%          0.85% (5.96 mV), VDD; VSS 0.78%
+rognac_sce     1.5%          1.20% (8.39 mV), VDD; VSS 0.86%
+cluster        3.0%          2.05%
 =============  ============  ==========================
 
 3.3 Workload Power
@@ -153,16 +153,17 @@ Part                   Power       Density           Notes
 =====================  ==========  ================  =========================================
 one core               102.3 mW    3.89 W/mm2        80.5 mW of it SRAM, estimate
 six cores              613.7 mW                      estimate
-top logic and tree     27.5 mW
-cluster                641.1 mW    3.34 W/mm2        over the die, estimate
+top logic and tree     26.7 mW
+cluster                640.4 mW    3.33 W/mm2        over the die, estimate
 =====================  ==========  ================  =========================================
 
 The densities are taken over the routed outlines of section 2.1
-(102.3 mW / 26,291 um2 and 641.1 mW / 192,083 um2), from the sign-off
-runs of releases 1.0 and 1.1 (commits f838f0f and 8694ba4), which read
-the same figures. The cores draw 96%
-of the power on 82% of the die, so the bumps over the two core rows
-carry most of the current.
+(102.3 mW / 26,291 um2 and 640.4 mW / 192,083 um2), from the sign-off
+run of release 1.2 (run r06, commit 460c2c9); its IR readings are those
+of section 3.2. Release 1.1 read 641.1 mW for the cluster and 27.5 mW
+for the top, and 1.29% (VDD) and 0.91% (VSS) of drop at the top. The
+cores draw 96% of the power on 82% of the die, so the bumps over the
+two core rows carry most of the current.
 
 4 Clocks and Timing
 ===================
@@ -181,26 +182,25 @@ late arrival. The SRAMs and clock gates are not counted.
 =======  ========  ========  =========  ========  ========  ========
 Corner   Clock     Level     Registers  Minimum   Mean      Maximum
 =======  ========  ========  =========  ========  ========  ========
-SS       clk       cores        43,236     430.8     449.3     470.3
-SS       clk       top           8,837     432.4     456.3     472.8
-SS       clk_axi   top           1,473     446.4     452.3     459.4
-TT       clk       cores        43,236     311.0     330.7     350.4
-TT       clk       top           8,837     310.2     325.0     344.0
-TT       clk_axi   top           1,473     311.8     317.4     323.1
-FF       clk       cores        43,236     242.0     262.9     283.4
-FF       clk       top           8,837     236.6     250.6     269.5
-FF       clk_axi   top           1,473     237.1     242.6     247.8
+SS       clk       cores        43,236     421.1     437.0     451.6
+SS       clk       top           8,837     400.8     434.0     449.1
+SS       clk_axi   top           1,473     433.2     438.3     447.0
+TT       clk       cores        43,236     313.8     326.4     343.9
+TT       clk       top           8,837     303.3     322.5     336.1
+TT       clk_axi   top           1,473     321.2     325.2     331.6
+FF       clk       cores        43,236     250.2     263.7     282.3
+FF       clk       top           8,837     248.3     260.7     273.1
+FF       clk_axi   top           1,473     258.5     262.2     267.3
 =======  ========  ========  =========  ========  ========  ========
 
-The values in ps come from run
-f838f0fc73c6fd62358d96277bdf401a51b3f853 (release 1.0), and run
-8694ba4c58d8b5087e959bc5dca35b4e71e9f1f2 (release 1.1) gave the same
-report apart from its run line. They are taken on the top's own
-extraction and the core's SPEF. ``make handoff-clock`` rewrites
+The values in ps come from run r06 of release 1.2, commit
+460c2c9904b53e0e9d32584af041615d94630671. They are taken on the top's
+own extraction and the core's SPEF. ``make handoff-clock`` rewrites
 ``reports/clock_insertion.txt``, whose ``INSERTION`` lines hold exactly
 these columns. Over all 52,073 register clock pins of ``clk`` the
-insertion delay is 430.8 to 472.8 ps (mean 450.5) at SS, 310.2 to
-350.4 ps (329.7) at TT and 236.6 to 283.4 ps (260.8) at FF.
+insertion delay is 400.8 to 451.6 ps (mean 436.5) at SS, 303.3 to
+343.9 ps (325.8) at TT and 248.3 to 282.3 ps (263.2) at FF. Release
+1.1's figures are given in section 9.
 
 4.2 Port Budget Reference
 -------------------------
@@ -219,10 +219,10 @@ below, in ps.
 =======  ========  ================================================================  ========  ========
 Clock    Corner    Reference register clock pin                                         Early      Late
 =======  ========  ================================================================  ========  ========
-clk      SS        ``u_collect.gen_lane[2].u_lane.sum_1[44]$_DFF_P_/CLK``               422.0     490.6
-clk      FF        ``u_noc_tx.queue_data[0][46]$_DFFE_PP_/CLK``                         233.4     267.8
-clk_axi  SS        ``u_regs.gen_scale[24].value[6]$_DFFE_PP_/CLK``                      414.9     489.6
-clk_axi  FF        ``u_regs.gen_scale[15].value[0]$_DFFE_PP_/CLK``                      222.9     262.4
+clk      SS        ``u_collect.gen_lane[2].u_lane.upper_mask_2[15]$_DFF_P_/CLK``        405.4     462.7
+clk      FF        ``u_collect.gen_buffer[5].u_buffer.entry[149]$_DFFE_PP_/CLK``        244.7     276.7
+clk_axi  SS        ``u_regs.gen_scale[57].value[10]$_DFFE_PP_/CLK``                     408.1     468.6
+clk_axi  FF        ``u_regs.gen_scale[24].value[0]$_DFFE_PP_/CLK``                      244.1     280.3
 =======  ========  ================================================================  ========  ========
 
 The timer adds the late arrival to -max budgets and the early arrival
@@ -231,8 +231,8 @@ arrival in every -max value and the FF early arrival in every -min
 value, added to input delays and subtracted from output delays. The
 budgets of ``clk_axi`` are marked ``-source_latency_included``, since
 the arrival already holds the path from ``clk`` to the divider's gate.
-Its outputs also take the spread of the arrival at the gate (43.2 ps at
-SS, 22.3 ps at FF), because the timer credits the outputs of a
+Its outputs also take the spread of the arrival at the gate (36.8 ps at
+SS, 21.9 ps at FF; release 1.1: 43.2 and 22.3 ps), because the timer credits the outputs of a
 generated clock with that much clock reconvergence pessimism, which
 the reference pin never got. The hand-off constraints reproduce the
 slack of the project's constraints for setup at SS and hold at FF
@@ -336,3 +336,132 @@ The items that were not met or not checked at hand-off are listed in
 the README and in signoff/pending. The SRAM timing and power of
 sections 1 and 3.3 remain estimates until the SRAM views have their own
 corners.
+
+9 Changes from Release 1.1
+==========================
+
+Release 1.2 (commit 460c2c9) changes the top's clock tree and the
+timing repair around it; nothing else that an integrator takes over.
+The figures below compare the hand-off of release 1.2 (run r06) with
+that of release 1.1, which was built again from a fresh clone of
+commit 8694ba4 for this comparison and gave the same clock insertion
+report as release run r04.
+
+9.1 What Did Not Change
+-----------------------
+
+* The outline (469.584 x 409.05 um) and every pin: the PIN statements
+  of the two abstracts, supply straps included, are identical, since
+  the top's ports are placed at their release 1.1 locations.
+* The core partition: its LEF, Liberty models, netlist and SPEF are
+  identical files, and its GDS differs only in the date stamps of its
+  structures.
+* The RTL, function, registers, resets, scan chains (section 7), the
+  constraints and the port budgets of section 4.3.
+
+9.2 Clock Insertion Delay
+-------------------------
+
+The top's tree is built from the cores' own buffers, LVT BUFx12 and
+BUFx8, where release 1.1 used RVT ones; the ECO's balance then took
+part of the band's tree to SLVT. The mean insertion delay from the
+``clk`` pin, in ps, is listed below.
+
+=======  ========  ===============  ===============  ========
+Corner   Clock     Level            Release 1.1      Release 1.2
+=======  ========  ===============  ===============  ========
+SS       clk       cores            449.3            437.0
+SS       clk       top              456.3            434.0
+SS       clk_axi   top              452.3            438.3
+TT       clk       cores            330.7            326.4
+TT       clk       top              325.0            322.5
+TT       clk_axi   top              317.4            325.2
+FF       clk       cores            262.9            263.7
+FF       clk       top              250.6            260.7
+FF       clk_axi   top              242.6            262.2
+=======  ========  ===============  ===============  ========
+
+A chip tree balanced to release 1.1 reaches the cluster's registers
+22 ps late at SS and 10 ps early at FF (18 and 20 ps for ``clk_axi``),
+and must be balanced again to the figures of section 4.1.
+
+9.3 Port Timing
+---------------
+
+The port budgets are unchanged, but they count from the reference
+register's arrival (section 4.2), which moved with the tree, so every
+delay of the hand-off constraints changed, as listed below in ps.
+
+==========================  =====================  ===========  ===========
+Ports                       Hand-off constraint    Release 1.1  Release 1.2
+==========================  =====================  ===========  ===========
+noc inputs                  input delay -max       951.649      923.704
+noc inputs                  input delay -min       233.417      244.690
+noc outputs                 output delay -max      -29.649      -1.704
+noc outputs                 output delay -min      -233.417     -244.690
+s_axi inputs                input delay -max       1127.607     1106.563
+s_axi inputs                input delay -min       222.885      244.108
+s_axi outputs               output delay -max      191.595      206.236
+s_axi outputs               output delay -min      -245.171     -266.030
+irq, axi_clk_phase          output delay -max      -170.649     -142.704
+irq, axi_clk_phase          output delay -min      -233.417     -244.690
+scan_in, scan_out (shift)   delay -max, +/-        490.649      462.704
+scan_in, scan_out (shift)   delay -min, +/-        233.417      244.690
+==========================  =====================  ===========  ===========
+
+The worst slack at the ports, as sign-off reads it, rose from +0.45 to
++3.62 ps of setup at the NoC inputs (func, SS) and from +1.69 to
++7.50 ps of hold (worst of both modes, FF; shift FF +7.64 ps).
+
+9.4 Liberty Arcs
+----------------
+
+The arcs of the cluster's Liberty models move with the top's
+insertion. The worst arc of each port group is listed below, in ps,
+evaluated at a clock transition of 20 ps, an input transition of 20 ps
+and a load of 10 fF, as ``scripts/liberty_arcs.py`` reads the two
+releases' models (``setup`` and ``hold`` are the largest constraints,
+``c2q`` the clock-to-output delays, ``tree`` the clock pin's shortest
+and longest clock tree path). A larger setup or hold constraint asks
+more of the chip.
+
+.. table generated by scripts/liberty_arcs.py (rognac_sce_slow.lib and rognac_sce_fast.lib, release 1.1 against release 1.2)
+
+==========================  ========  ==========  ==========  ==========  ==========
+Ports                       Arc       SS, 1.1     SS, 1.2     FF, 1.1     FF, 1.2
+==========================  ========  ==========  ==========  ==========  ==========
+noc inputs                  setup     -243.2      -220.0      -141.1      -146.5
+noc inputs                  hold      373.9       344.4       213.2       222.7
+noc outputs                 c2q max   592.7       582.7       324.1       344.3
+noc outputs                 c2q min   533.4       514.6       297.1       310.1
+s_axi inputs                setup     74.2        74.4        13.3        -3.3
+s_axi inputs                hold      329.8       331.6       183.9       211.9
+s_axi outputs               c2q max   723.6       699.0       375.1       392.4
+s_axi outputs               c2q min   570.7       562.4       302.5       326.5
+irq, axi_clk_phase          c2q max   628.0       612.7       320.2       350.6
+irq, axi_clk_phase          c2q min   580.4       581.2       304.8       337.3
+scan_in                     setup     145.5       96.3        85.6        68.8
+scan_out                    c2q max   871.8       815.2       499.4       482.7
+scan_out                    c2q min   596.6       574.9       327.7       344.5
+clk                         tree min  400.0       376.4       223.9       239.4
+clk                         tree max  469.9       452.2       289.8       287.8
+==========================  ========  ==========  ==========  ==========  ==========
+
+At SS the band is clocked earlier, so the NoC inputs need their data
+23 ps earlier for setup and may drop it 30 ps sooner, and the outputs
+come up to 25 ps sooner (the AXI inputs stay within 2 ps). At FF the
+band is clocked later, so the NoC inputs must hold their data 9.5 ps
+longer and the AXI inputs 28 ps longer, and the outputs come 13 to
+33 ps later. The changes of the typical models lie between those at SS
+and FF. A chip that timed release 1.1 with its models must
+read the release 1.2 models again; the chip's hold at the NoC and AXI
+inputs at FF is the figure most likely to need repair.
+
+9.5 Power and IR Drop
+---------------------
+
+The cluster draws 640.4 mW at the workload (1.1: 641.1 mW), of which
+the top 26.7 mW (27.5 mW), and the top's static drop is 1.20% on VDD
+and 0.86% on VSS (1.29% and 0.91%). The bumps assumed by the analysis
+are unchanged (section 3.1).
+
