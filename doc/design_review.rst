@@ -427,7 +427,7 @@ requirements and the changed sections, with concrete cases worked
 through it (cases 44 to 54). Runs are named as in runs/README.rst.
 No layout built by the plan closed the top's timing (runs k01 to k06).
 Release 1.2 keeps the core's tree and changes the top's buffers, hold
-margin and balance (run k07, release run r05). That changed section was
+margin and balance (run k07, release runs r05 and r06). That changed section was
 given one more review by a reviewer with no part in it, with the
 measured figures of run k07 (cases 55 to 66). Each fix below names the
 run that tried it.
@@ -565,8 +565,11 @@ run that tried it.
        spread) were not listed.
      - note
      - To be listed in the integration notes with a release that
-       adopts the plan.
-     - none; the plan was not adopted
+       adopts the plan. Release 1.2 lists its changes: insertion, port
+       budget references, the divider's spread, every hand-off
+       constraint delay and the Liberty arcs (integration notes,
+       sections 4.2 and 9).
+     - run r06 against release 1.1 rebuilt. Closed.
    * - 53
      - The SLVT share was given only as an increment.
      - note
@@ -675,7 +678,10 @@ run that tried it.
        has 481 buffers against 574.
      - minor
      - Sign-off's power check at both levels in the release run.
-     - run r05 (power, clock network). See its record.
+     - runs r05 and r06 (sign-off power at both levels; the clock
+       network from run r06's power report): the cluster draws
+       640.4 mW (1.1: 641.1), the top's logic 26.7 mW (27.5) and its
+       clock network 7.20 mW (7.84). Closed.
    * - 65
      - The ECO's log ends at -17.35 ps of setup where the final report
        reads +3.6 ps.
