@@ -38,6 +38,8 @@ k04     both      55fa30c     eco       -27.7          -79.7       +8.5         
 k05     top       2b9a587     eco       -6.9           n/a         +8.5         0      41 tracks    ECO's own figures
 k06     top       b68a9aa     eco       +2.8           n/a         -12.5        0      12 tracks    ECO's own figures
 k07     top       dca403c     eco       +3.62          0           +7.50        0      4 tracks     50,712 top cells
+r05     both      460c2c9     release   +3.62 S        0 S         +7.50 S      0      none         release 1.2; build lost
+r06     both      460c2c9     release   +3.62 S        0 S         +7.50 S      0      none         release 1.2, hand-off
 ======  ========  ==========  ========  =============  ==========  ===========  =====  ===========  ==========================
 
 The records are:
@@ -91,10 +93,19 @@ The records are:
   mean latency, a buffer at a long core output; cores and band within
   3 ps at SS and FF; merged into main)
 
+* r05, r06: ``release-1.2.rst`` (``make signoff``, ``signoff run
+  --release`` at both levels and ``make handoff`` on release 1.2 from a
+  clean checkout; SIGNOFF PASS at both levels in both runs, recorded and
+  with --release. r05's build folder was lost before its hand-off was
+  kept, so r06 repeated the steps; in r06 the top's scan shift check
+  stopped on a race in the check itself, fixed in d3fa2bc and then
+  passing on r06's build. The before-and-after table against release
+  1.1 is in the record)
+
 The flows of runs k01 to k06 stand on the branches clock-a1, clock-a2,
 clock-a3, clock-a5, clock-a7 and clock-a12 of this repository, as their
 records name them, and were not merged into main.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded
 for each level, and ``excerpts/`` the verdict lines of the latest whole
-run (r04).
+run (r06).
