@@ -13,34 +13,34 @@ Every run that decided something is listed below, with its record.
 Slack is setup at SS and hold at FF. Figures marked S come from the
 sign-off command, the others from the flow's own reports.
 
-======  ========  ==========  ========  =============  ==========  ===========  =====  ===========  ==========================
-Run     Level     Commit      Reached   WNS (ps)       TNS (ps)    Hold (ps)    DRC    Overflow     Area (um2, cells/core)
-======  ========  ==========  ========  =============  ==========  ===========  =====  ===========  ==========================
-c00     sce_core  5e461a9     synth     n/a            n/a         n/a          n/a    n/a          29,088 cells at 16
-c01     sce_core  171601c     route     +45.3          0           +13.4        0      1 M3 edge    6,046 / 26,368
-c02     sce_core  171601c     sign-off  +46.5 S        0 S         +12.6 S      0      none         6,046 / 26,368
-c03     sce_core  636651f     sign-off  +57.8 S        0 S         +12.0 S      0      none         5,965 / 26,291
-c04     sce_core  0b935a2     sign-off  +57.8 S        0 S         +12.0 S      0      none         5,965 / 26,291
-t01     top       2350de4     route     -9.2 S         -32.9 S     -1.8 S       0      986 tracks   8,456 / 105,310
-t02     top       ff31074     eco       +11.9 S        0 S         +4.5 S       0      none         8,424 / 105,310
-t03     top       6783f9a     sign-off  +11.9 S        0 S         +4.5 S       0      none         8,424 / 105,310
-t04     top       1df2a53     sign-off  +6.5 S         0 S         +0.7 S       0      none         8,297 / 105,020
-t05     top       c99a0c4     eco       +0.45          0           +2.76        0      none         see record
-r01     sce_core  54665b9     sign-off  +57.8 S        0 S         +12.0 S      0      none         clean build of 4d1af6d
-r02     both      64af4e8     release   +0.45 S        0 S         +1.69 S      0      none         clean; handoff stopped
-r03     both      f838f0f     release   +0.45 S        0 S         +1.69 S      0      none         release 1.0, clean
-r04     both      8694ba4     release   +0.45 S        0 S         +1.69 S      0      none         release 1.1, clean
-k00     both      c1a6d3a     figures   +0.45          0           +1.69        n/a    n/a          release 1.1 layout
-k01     both      4cbf9a8     grt       n/a            n/a         n/a          n/a    7,188 tracks stopped in detailed route
-k02     top       30aca8d     grt       n/a            n/a         n/a          n/a    6,568 tracks stopped in detailed route
-k03     top       3b21081     grt       n/a            n/a         n/a          n/a    6,647 tracks stopped in detailed route
-k04     both      55fa30c     eco       -27.7          -79.7       +8.5         0      41 tracks    51,549 top cells
-k05     top       2b9a587     eco       -6.9           n/a         +8.5         0      41 tracks    ECO's own figures
-k06     top       b68a9aa     eco       +2.8           n/a         -12.5        0      12 tracks    ECO's own figures
-k07     top       dca403c     eco       +3.62          0           +7.50        0      4 tracks     50,712 top cells
-r05     both      460c2c9     release   +3.62 S        0 S         +7.50 S      0      none         release 1.2; build lost
-r06     both      460c2c9     release   +3.62 S        0 S         +7.50 S      0      none         release 1.2, hand-off
-======  ========  ==========  ========  =============  ==========  ===========  =====  ===========  ==========================
+===  ========  =======  ========  ========  ========  =========  ===  ============  =========================
+Run  Level     Commit   Reached   WNS (ps)  TNS (ps)  Hold (ps)  DRC  Overflow      Area (um2, cells/core)
+===  ========  =======  ========  ========  ========  =========  ===  ============  =========================
+c00  sce_core  5e461a9  synth     n/a       n/a       n/a        n/a  n/a           29,088 cells at 16
+c01  sce_core  171601c  route     +45.3     0         +13.4      0    1 M3 edge     6,046 / 26,368
+c02  sce_core  171601c  sign-off  +46.5 S   0 S       +12.6 S    0    none          6,046 / 26,368
+c03  sce_core  636651f  sign-off  +57.8 S   0 S       +12.0 S    0    none          5,965 / 26,291
+c04  sce_core  0b935a2  sign-off  +57.8 S   0 S       +12.0 S    0    none          5,965 / 26,291
+t01  top       2350de4  route     -9.2 S    -32.9 S   -1.8 S     0    986 tracks    8,456 / 105,310
+t02  top       ff31074  eco       +11.9 S   0 S       +4.5 S     0    none          8,424 / 105,310
+t03  top       6783f9a  sign-off  +11.9 S   0 S       +4.5 S     0    none          8,424 / 105,310
+t04  top       1df2a53  sign-off  +6.5 S    0 S       +0.7 S     0    none          8,297 / 105,020
+t05  top       c99a0c4  eco       +0.45     0         +2.76      0    none          see record
+r01  sce_core  54665b9  sign-off  +57.8 S   0 S       +12.0 S    0    none          clean build of 4d1af6d
+r02  both      64af4e8  release   +0.45 S   0 S       +1.69 S    0    none          clean; handoff stopped
+r03  both      f838f0f  release   +0.45 S   0 S       +1.69 S    0    none          release 1.0, clean
+r04  both      8694ba4  release   +0.45 S   0 S       +1.69 S    0    none          release 1.1, clean
+k00  both      c1a6d3a  figures   +0.45     0         +1.69      n/a  n/a           release 1.1 layout
+k01  both      4cbf9a8  grt       n/a       n/a       n/a        n/a  7,188 tracks  stopped in detailed route
+k02  top       30aca8d  grt       n/a       n/a       n/a        n/a  6,568 tracks  stopped in detailed route
+k03  top       3b21081  grt       n/a       n/a       n/a        n/a  6,647 tracks  stopped in detailed route
+k04  both      55fa30c  eco       -27.7     -79.7     +8.5       0    41 tracks     51,549 top cells
+k05  top       2b9a587  eco       -6.9      n/a       +8.5       0    41 tracks     ECO's own figures
+k06  top       b68a9aa  eco       +2.8      n/a       -12.5      0    12 tracks     ECO's own figures
+k07  top       dca403c  eco       +3.62     0         +7.50      0    4 tracks      50,712 top cells
+r05  both      460c2c9  release   +3.62 S   0 S       +7.50 S    0    none          release 1.2; build lost
+r06  both      460c2c9  release   +3.62 S   0 S       +7.50 S    0    none          release 1.2, hand-off
+===  ========  =======  ========  ========  ========  =========  ===  ============  =========================
 
 The records are:
 
