@@ -67,8 +67,8 @@ sce_core     147.312 x 178.47 um    26,291 um2    every instance in R0
 --------
 
 The pins are placed by side as listed below, as the routed DEF of the
-release runs (releases 1.0 and 1.1, commits f838f0f and 8694ba4, whose
-layouts are the same) give them. Every signal pin is
+release runs (releases 1.0, 1.1 and 1.2, commits f838f0f, 8694ba4 and
+460c2c9) give them; the pins are the same in all three (section 9.1). Every signal pin is
 0.024 um wide and reaches 0.084 um into the die on the layer given, and
 neighbouring pins stand at least 0.096 um apart.
 
