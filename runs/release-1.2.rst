@@ -167,8 +167,11 @@ placed cells, hold buffers and logic power are lower than release
 ==================
 
 * The DRC deck ran on the windows that the sign-off command draws: 54 of
-  270 at the core and 386 of 1,927 at the top. The top's release 1.2
-  layout was not drawn with other seeds. Markers of the rules that the
+  270 at the core and 386 of 1,927 at the top. The DRC check alone was
+  run once more on r06's top with seed 2 (``signoff run ... --only drc
+  --seed 2``, 4 threads, 74 minutes): PASS, 386 windows. How far the two
+  draws overlap was not counted, and the other windows were not
+  checked. Markers of the rules that the
   kit's stock blocks break are counted but not judged.
 * The SRAM views are typical-only. Every view that times an SRAM is an
   estimate, as the manifest marks.

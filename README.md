@@ -163,8 +163,10 @@ None of these stops sign-off; each is a weakness to know of.
   the core and 386 of 1,927 at the top. Further draws with other seeds
   on the release 1.1 layouts passed too, 129 core windows over five
   draws and 568 top windows over two (runs/release-1.1.rst, section 4);
-  the core's layout is unchanged, the top's release 1.2 layout was drawn
-  with the default seed only. The other windows were not checked.
+  the core's layout is unchanged. The top's release 1.2 layout passed
+  the default draw and a second one with seed 2 (386 windows each, run
+  r06's build); how far the two draws overlap was not counted. The other
+  windows were not checked.
   Markers of the rules that the kit's stock blocks break are counted but
   not judged.
 - The SRAM macros have typical-only timing views; paths through them and
