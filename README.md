@@ -198,10 +198,10 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 `build/` should be a link to a folder outside the checkout, such as
 `/var/cache/rognac/build`; CI starts with an empty one. `.ci/run`
-(which calls `make ci`) passed on commit 497cc24 in 28 minutes, from a
-fresh clone with an empty build folder and an empty HOME, beside the
-release run r06; the commits after it change scripts that report
-figures and the documents.
+(which calls `make ci`) passed on commit 355b563 in 27 minutes, from a
+fresh clone with an empty build folder and an empty HOME; the commits
+after it change only records and documents. It had passed on 497cc24
+in 28 minutes, beside release run r06.
 
 ## Hand-off
 
