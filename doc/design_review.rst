@@ -713,3 +713,49 @@ run that tried it.
      - note
      - none
      - runs k07 and r05. Checked.
+
+5 Release 1.3: Rounding ECO
+===========================
+
+Two findings of the review of release 1.2 wait for the next base-layer
+release, because the rounding ECO (specification, section 11) freezes
+the pins and the placement of release 1.2. The ECO's specification and
+plan were then given a review of their own by a reviewer with no part
+in them, working from the requirements and the changed sections, with
+concrete cases worked through them (cases 69 onwards).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 67
+     - The NoC flit buses keep the order that the pin placer chose for
+       release 1.1, frozen since: along the north edge 135 of the 255
+       neighbouring pairs of ``noc_in_flit`` and 62 of the 127 of
+       ``noc_out_flit`` step down in bit index. A router channel that
+       arrives in bit order must cross its own wires inside the 461 ps
+       that the budget gives it.
+     - minor (pinout contract)
+     - At the next base-layer release, each bus is placed in bit order
+       by query in the pin script, agreed with the router's pin order,
+       and then kept frozen. Not possible in release 1.3, whose ECO
+       keeps every pin.
+     - The floorplan check holds each bus to its order on its edge.
+       Open.
+   * - 68
+     - The layout carries no spare cells, so a functional change after
+       the base layers are fixed needs every layer again. A metal-only
+       ECO is not possible on release 1.x, on a block placed 16 times
+       per chip.
+     - moderate
+     - At the next base-layer release, spare groups (flops, NAND, NOR,
+       inverters, multiplexers, inputs tied, dont_touch) are spread
+       over the band and the cores. Release 1.3's ECO changes the base
+       layers.
+     - Spare count and spread per region, and a metal-only ECO run
+       against a frozen base-layer check. Open.

@@ -441,17 +441,49 @@ data flit holds one result, channel 4*group+c at bits [32c+31:32c].
 ------------------
 
 In INT8 mode each channel ch is requantized with the scale table entry
-SCALE[ch] (16-bit unsigned scale, 6-bit shift):
+SCALE[ch] (16-bit unsigned scale, 6-bit shift). A tie rounds away from
+zero:
 
 .. code-block:: text
 
-   r   = (shift == 0) ? 0 : 2**(shift-1)
-   v   = (acc * scale + r) >> shift      -- 64-bit signed, arithmetic shift
+   p   = acc * scale                                 -- 48-bit signed
+   v   = p                                           -- shift 0
+   v   = sign(p) * ((|p| + 2**(shift-1)) >> shift)   -- shift 1 to 47
+   v   = 0                                           -- shift 48 to 63
    out = min(127, max(-128, v))
 
-Every shift of 48 or more gives 0. The table entry is read when the
-result enters the lanes, so a write to SCALE during a job applies to the
-results that enter afterwards.
+Release 1.2 and earlier (ID 0x5CE0_0100) compute
+``v = (p + 2**(shift-1)) >> shift`` with an arithmetic shift, which
+rounds a tie upwards. The two rules differ only for a negative ``p``
+whose low ``shift`` bits are exactly ``2**(shift-1)``, where release 1.2
+gives one more than the rule above. Positive ties and every value that
+is not a tie give the same result under both.
+
+The cases below show the rule and its edges. The quotient column is
+``p / 2**shift``.
+
+============================  =====  ==========  ===========  ===========
+p                             shift  Quotient    out          out (1.2)
+============================  =====  ==========  ===========  ===========
+-1                            1      -0.5        -1           0
+-3                            1      -1.5        -2           -1
+-2                            2      -0.5        -1           0
+-3                            2      -0.75       -1           -1
+-1                            2      -0.25       0            0
+1                             1      0.5         1            1
+3                             1      1.5         2            2
+-3 * 2**15                    16     -1.5        -2           -1
+-(2**46)                      47     -0.5        -1           0
+-257                          1      -128.5      -128         -128
+-255                          1      -127.5      -128         -127
+255                           1      127.5       127          127
+-3                            0      -3          -3           -3
+any                           48     any         0            0
+============================  =====  ==========  ===========  ===========
+
+In INT32 mode results pass unchanged, as before. The table entry is read
+when the result enters the lanes, so a write to SCALE during a job
+applies to the results that enter afterwards.
 
 7 Registers
 ===========
@@ -507,7 +539,7 @@ The registers are listed below.
 =======  ==============  ======  ================================================================
 Offset   Name            Access  Fields
 =======  ==============  ======  ================================================================
-0x000    ID              RO      0x5CE0_0100
+0x000    ID              RO      0x5CE0_0101 (release 1.2 and earlier: 0x5CE0_0100)
 0x004    CONFIG          RO      [7:0] DENSE_CH, [11:8] cores (6)
 0x010    IRQ_STATUS      W1C     [5:0] job done per core; [6] reads 1 while ERROR is not 0 (RO)
 0x014    IRQ_ENABLE      RW      [6:0], 0 after axi_rst_n
@@ -516,6 +548,10 @@ Offset   Name            Access  Fields
 0x040    JOB_COUNT0      RO      [15:0] jobs done by core 0; core k at 0x040 + 4k
 0x100    SCALE0          RW      [15:0] scale, [21:16] shift of channel 0; channel ch at 0x100 + 4ch
 =======  ==============  ======  ================================================================
+
+The ID value tells software which rounding rule of section 6.3 the
+cluster applies: 0x5CE0_0101 rounds a tie away from zero, and
+0x5CE0_0100 rounds it upwards.
 
 ``irq`` is high while any bit of IRQ_STATUS[6:0] is set together with
 the same bit of IRQ_ENABLE. IRQ_STATUS, ERROR, JOB_COUNT and the core

@@ -557,3 +557,113 @@ every instance is on it, the SLVT share of each level, core utilization
 and channel widths, pin sides and macro orientation, a scan shift
 simulation through all 52 chains, a four-state reset check, the
 flit-to-line-buffer latency and flat timing across the hierarchy.
+
+11 Release 1.3: Rounding ECO
+============================
+
+11.1 Change
+-----------
+
+Release 1.3 changes the INT8 rounding of the output collector: a tie
+rounds away from zero (interface specification, section 6.3), so that
+the cluster agrees with the product's software reference, and the ID
+register reads 0x5CE0_0101. Positive ties, every value that is not a
+tie, shift 0, shifts of 48 or more, INT32 mode, the scale table and its
+timing, CONFIG and every other behaviour stay as in release 1.2.
+
+Release 1.2 (commit 460c2c9) is the frozen design. Its RTL, testbench,
+model, constraints and scripts stay as released, and make rebuilds its
+databases from them. The change is kept as patches in eco/ (RTL,
+reference model, testbench), which make applies to a copy under the
+build folder, and is made as an ECO on release 1.2's routed top. The
+core partition is not touched, and the top keeps the core's release 1.2
+views.
+
+11.2 Lane Stage 3
+-----------------
+
+Only stage 3 of each of the four requantization lanes changes. Stage 3
+shifts the 49-bit sum right by the shift in a coarse step of whole
+bytes and a fine step of 0 to 7 bits. The window keeps the eight result
+bits over the round bit, bit ``shift-1`` of the sum. Release 1.2 adds
+the round bit to the truncated value.
+
+Release 1.3 adds a sticky bit, the OR of all sum bits below the round
+bit. It is formed from the whole bytes below the coarse step and from
+the low bits of the coarse-shifted byte below the fine step, so it
+reuses the shifter's own selects and adds no register. The increment
+becomes ``round & (~negative | sticky)``: a negative tie keeps the
+truncated value, which is the tie rounded away from zero. Saturation is
+unchanged, because the new rule only drops increments and the truncated
+value of a window that is not saturated lies within INT8.
+
+The ID constant changes bit 0 of the AXI read data for address 0x000.
+The registers whose next state changes are therefore the 32 INT8 result
+bits (``result[7:0]`` of each lane) and bit 0 of ``s_axi_rdata``. No
+register is added, removed or renamed.
+
+11.3 Patch
+----------
+
+The patched RTL is synthesized with the script and settings of the top.
+The fan-in cones of the 33 changed registers are compared, cell by cell
+from the registers and ports back, with the routed top's netlist. A
+cell whose function and inputs match a routed cell, through buffers,
+inverters and swapped like pins, is taken as that cell, and only the
+rest of each cone is added. The old cells that are left without a load
+are removed. The register with an asynchronous reset (``s_axi_rdata[0]``)
+takes its data through its scan multiplexer, whose functional input is
+the endpoint.
+
+A trial on release 1.2's routed top added 766 cells and removed 583
+old ones (the old cones' gates, with their repair and hold buffers).
+The new cells are placed next to the cells that they connect to, with
+every start cell locked, and the fillers that they cover are removed.
+Timing repair may change only the new cells and their nets.
+
+11.4 Timing
+-----------
+
+On release 1.2, sign-off reads +90.4 ps of setup at SS and +35.4 ps of
+hold at FF at the lanes' result registers. The sticky bit runs beside
+the fine shift and meets the increment one gate later, so its cost at
+SS is expected to be about 20 to 30 ps, well within that margin. The
+read data is on ``clk_axi`` (1,418 ps) and its paths have about 190 ps
+of setup slack. The other paths of the top are not touched, so top
+setup and hold should stay as release 1.2's (+3.6 and +7.5 ps).
+
+11.5 Frozen Items and Targets
+-----------------------------
+
+The ECO keeps the following items of release 1.2's routed top, as its
+sign-off configuration checks against the start database.
+
+============  ==================================================================
+Item          Kept
+============  ==================================================================
+ports         every port, its direction and width
+pins          every pin shape
+pin_order     the order of the pins on each edge
+outline       die and core
+placement     every start cell in place, but the removed cells listed with reasons
+clock_tree    every clock cell, its place and its sinks
+============  ==================================================================
+
+The core's views, the power grid and the pin placement script are those
+of release 1.2. The ECO's own targets are listed below, from the trial
+with margin.
+
+=============  ======  =========================================================
+Figure         Bound   Reason
+=============  ======  =========================================================
+cells_added    1,000   the unmatched cone cells and repair buffers
+cells_removed  1,600   dead cone cells and the fillers under new cells
+cells_moved    0       only new cells are placed
+nets_rerouted  2,500   nets of new cells, of removed cells and their neighbours
+=============  ======  =========================================================
+
+Beside these bounds the ECO aims, against release 1.2, at top and flat
+setup and hold no lower than +3.6 and +7.5 ps, and at an SLVT share, IR
+drop and power within 1%. The NoC pin order (design review case 67) and
+spare cells (case 68) wait for the next base-layer release, because this
+ECO freezes pins and placement.
