@@ -13,9 +13,9 @@ EQUIV_SPACE  := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
 equiv_list    = [$(subst $(EQUIV_SPACE),$(EQUIV_COMMA) ,$(patsubst %,'%',$(strip $(1))))]
 equiv_rtl     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
-.PHONY: equiv equiv-core equiv-top
+.PHONY: equiv equiv-core equiv-top equiv-eco
 
-equiv: equiv-core equiv-top
+equiv: equiv-core equiv-top equiv-eco
 
 # ===================================================================
 # One level
@@ -106,3 +106,26 @@ equiv-top:
 	cp $(EQUIV_TOP_DIR)/rtl/in/ref.v.boxes $(EQUIV_TOP_DIR)/layout/in/
 	$(call equiv_netlist,$(EQUIV_TOP_NETLIST),rognac_sce,$(EQUIV_TOP_DIR)/layout/in/net.v)
 	$(call equiv_run,$(EQUIV_TOP_DIR)/layout,rognac_sce,in/synth.v,$(SYNTH_LIBS),$(EQUIV_TOP_JOB))
+
+# ===================================================================
+# ECO'd top
+# ===================================================================
+
+# The ECO'd top against the patched RTL, in the same two steps: the
+# patched RTL to its synthesized netlist, then that netlist to the
+# netlist written from the ECO's database
+EQUIV_ECO_DIR     ?= $(EQUIV_DIR)/eco
+EQUIV_ECO_SYNTH   ?= $(ECO_NETLIST)
+EQUIV_ECO_NETLIST ?= $(ECO_LAYOUT)/6_final.v
+
+equiv-eco:
+	$(call equiv_ref,$(EQUIV_ECO_DIR)/rtl,rognac_sce,$(call equiv_rtl,$(ECO_SRC)/designs/rognac_sce.json),\
+	  $(SYNTH_LIBS),--blackbox sce_core)
+	$(call equiv_netlist,$(EQUIV_ECO_SYNTH),rognac_sce,$(EQUIV_ECO_DIR)/rtl/in/net.v)
+	$(call equiv_run,$(EQUIV_ECO_DIR)/rtl,rognac_sce,in/ref.v,$(SYNTH_LIBS),\
+	  coarse_cells:~true $(EQUIV_TOP_JOB))
+	rm -rf $(EQUIV_ECO_DIR)/layout && mkdir -p $(EQUIV_ECO_DIR)/layout/in
+	cp $(EQUIV_ECO_DIR)/rtl/in/net.v $(EQUIV_ECO_DIR)/layout/in/synth.v
+	cp $(EQUIV_ECO_DIR)/rtl/in/ref.v.boxes $(EQUIV_ECO_DIR)/layout/in/
+	$(call equiv_netlist,$(EQUIV_ECO_NETLIST),rognac_sce,$(EQUIV_ECO_DIR)/layout/in/net.v)
+	$(call equiv_run,$(EQUIV_ECO_DIR)/layout,rognac_sce,in/synth.v,$(SYNTH_LIBS),$(EQUIV_TOP_JOB))

@@ -42,6 +42,10 @@ pnr_run = $(PNR_TOOL) -threads $(FLOW_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 PICTURE_TOOL = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# The router's round of repair, extraction and routing on a routed design,
+# which the layout ECO sources
+ROUTED_REPAIR_HOOK := $(FLOW_ROOT)/tools/routed_repair.tcl
+
 # The router's own session picks another port budget reference than
 # sign-off's, so the final timing report runs in OpenROAD
 FINAL_TIMING_TOOL = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
