@@ -23,6 +23,11 @@ LEVELS = {
         "drc":     "build/rognac_sce/orfs/reports/asap7/rognac_sce/base/5_route_drc.rpt",
         "def":     "build/rognac_sce/orfs/results/asap7/rognac_sce/base/6_final.def",
     },
+    "rognac_sce_eco": {
+        "figures": ["build/rognac_sce_eco/layout/6_final.figures"],
+        "drc":     "build/rognac_sce_eco/layout/6_final_drc.rpt",
+        "def":     "build/rognac_sce_eco/layout/6_final.def",
+    },
 }
 
 FIGURES = ("setup_wns_ps", "hold_wns_ps")

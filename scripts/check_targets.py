@@ -13,7 +13,12 @@ import sys
 import threading
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-OUT = os.path.join(ROOT, "build/checks/targets")
+
+# CHECK_DIR moves every result of the checks, and CHECK_SOURCE_ROOT names
+# the tree whose RTL and benches the RTL checks read, for a patched copy
+CHECKS = os.environ.get("CHECK_DIR", os.path.join(ROOT, "build/checks"))
+SOURCE_ROOT = os.environ.get("CHECK_SOURCE_ROOT", ROOT)
+OUT = os.path.join(CHECKS, "targets")
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 MACROS = ["fakeram_256x64", "fakeram_256x128"]
 
@@ -128,7 +133,7 @@ def scan_core():
     netlist, = need("CORE_NETLIST")
     order = find("CORE_ORDER")
     command = python("scan_shift_sim.py", "--top", "sce_core", "--netlist", netlist, "--chains", "8",
-                     "--out", os.path.join(ROOT, "build/checks/scan_sce_core"))
+                     "--out", os.path.join(CHECKS, "scan_sce_core"))
     return command + (["--order", order] if order else []), {}, r"^SCAN (PASS|FAIL) sce_core"
 
 
@@ -136,23 +141,25 @@ def scan_top():
     top, core = need("TOP_NETLIST", "CORE_NETLIST")
     order = find("TOP_ORDER")
     command = python("scan_shift_sim.py", "--top", "rognac_sce", "--netlist", top, core, "--chains", "52",
-                     "--own-chains", "4", "--out", os.path.join(ROOT, "build/checks/scan_rognac_sce"))
+                     "--own-chains", "4", "--out", os.path.join(CHECKS, "scan_rognac_sce"))
     return command + (["--order", order] if order else []), {}, r"^SCAN (PASS|FAIL) rognac_sce"
 
 
 def reset_rtl():
-    return [os.path.join(ROOT, "scripts/reset_xcheck.sh"), "rtl"], {}, r"^XCHECK (PASS|FAIL) rtl"
+    return ([os.path.join(ROOT, "scripts/reset_xcheck.sh"), "rtl"], {"CHECK_DIR": CHECKS, "CHECK_SOURCE_ROOT": SOURCE_ROOT},
+            r"^XCHECK (PASS|FAIL) rtl")
 
 
 def latency():
-    return [os.path.join(ROOT, "scripts/latency_check.sh")], {}, r"^LATENCY (PASS|FAIL)"
+    return ([os.path.join(ROOT, "scripts/latency_check.sh")], {"CHECK_DIR": CHECKS, "CHECK_SOURCE_ROOT": SOURCE_ROOT},
+            r"^LATENCY (PASS|FAIL)")
 
 
 def reset_netlist(top_key, core_key, name):
     def target():
         top, core = need(top_key, core_key)
         return ([os.path.join(ROOT, "scripts/reset_xcheck.sh"), "netlist", top, core],
-                {"RESET_XCHECK_NAME": name}, r"^XCHECK (PASS|FAIL) netlist")
+                {"RESET_XCHECK_NAME": name, "CHECK_DIR": CHECKS}, r"^XCHECK (PASS|FAIL) netlist")
     return target
 
 
@@ -188,8 +195,9 @@ def current_spef(spef, netlist, key):
 # took at each corner.
 def references():
     found = {}
+    figures = os.environ.get("CHECK_TOP_FIGURES", os.path.join(ROOT, "build/rognac_sce/stages/6_final.%s.figures"))
     for corner in ("slow", "fast"):
-        path = os.path.join(ROOT, "build/rognac_sce/stages/6_final.%s.figures" % corner)
+        path = figures % corner
         if not os.path.isfile(path):
             raise Missing("no %s" % os.path.relpath(path, ROOT))
         with open(path) as handle:
@@ -217,9 +225,9 @@ def flat(mode, corner):
             "FLAT_TOP_SPEF_" + key: top_spef,
             "FLAT_BLOCK_SPEF_" + key: core_spef,
             "FLAT_SDC": " ".join(sdc),
-            "FLAT_REPORT": os.path.join(ROOT, "build/checks/flat_timing_%s_%s.txt" % (mode, corner)),
+            "FLAT_REPORT": os.path.join(CHECKS, "flat_timing_%s_%s.txt" % (mode, corner)),
         })
-        log = os.path.join(ROOT, "build/checks/flat_timing_%s_%s.log" % (mode, corner))
+        log = os.path.join(CHECKS, "flat_timing_%s_%s.log" % (mode, corner))
         command = [os.path.join(ROOT, "tools/run_router.sh"), os.path.join(ROOT, "scripts/flat_timing.tcl"), log]
         return command, environment, r"^FLAT (PASS|FAIL) %s" % corner, log
     return target

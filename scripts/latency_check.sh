@@ -9,8 +9,9 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+source_root=${CHECK_SOURCE_ROOT:-$root}
 limit=${1:-5}
-out=$root/build/checks/latency_$limit
+out=${CHECK_DIR:-$root/build/checks}/latency_$limit
 mkdir -p "$out"
 
 fail() {
@@ -22,9 +23,9 @@ fail() {
 # Build
 # -------------------------------------------------------------------
 
-mapfile -t sources < <(grep '^rtl/\|^tb/models/' "$root/tb/bench.f" | grep -v 'ICGx2')
+mapfile -t sources < <(grep '^rtl/\|^tb/models/' "$source_root/tb/bench.f" | grep -v 'ICGx2')
 [ ${#sources[@]} -gt 0 ] || fail "no sources in tb/bench.f"
-cd "$root" || fail "no project root"
+cd "$source_root" || fail "no source root"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module latency_tb \
      -Mdir "$out/obj" "${sources[@]}" tb/models/ICGx2_ASAP7_75t_R.sv tb/sce_model_pkg.sv tb/sce_noc_router.sv tb/sce_axi_master.sv tests/latency_tb.sv \
      >"$out/build.log" 2>&1; then

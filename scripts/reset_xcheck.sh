@@ -9,9 +9,10 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+source_root=${CHECK_SOURCE_ROOT:-$root}
 mode=${1:-rtl}
 shift || true
-out=$root/build/checks/reset_xcheck_${RESET_XCHECK_NAME:-$mode}
+out=${CHECK_DIR:-$root/build/checks}/reset_xcheck_${RESET_XCHECK_NAME:-$mode}
 mkdir -p "$out"
 list=$out/files.f
 : >"$list"
@@ -29,13 +30,13 @@ case $mode in
 rtl)
     if [ $# -gt 0 ]; then
         sources=("$@")
-    elif [ -f "$root/designs/rognac_sce.json" ]; then
+    elif [ -f "$source_root/designs/rognac_sce.json" ]; then
         mapfile -t sources < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-            "$root/designs/rognac_sce.json")
+            "$source_root/designs/rognac_sce.json")
     else
-        sources=("$root/rtl/sce_pkg.sv")
-        for file in "$root"/rtl/*.sv; do
-            [ "$file" = "$root/rtl/sce_pkg.sv" ] || sources+=("$file")
+        sources=("$source_root/rtl/sce_pkg.sv")
+        for file in "$source_root"/rtl/*.sv; do
+            [ "$file" = "$source_root/rtl/sce_pkg.sv" ] || sources+=("$file")
         done
     fi
     for file in "$root"/tb/models/*.sv; do
