@@ -722,7 +722,8 @@ release, because the rounding ECO (specification, section 11) freezes
 the pins and the placement of release 1.2. The ECO's specification and
 plan were then given a review of their own by a reviewer with no part
 in them, working from the requirements and the changed sections, with
-concrete cases worked through them (cases 69 onwards).
+concrete cases worked through them (cases 69 to 76). Case 77 was found
+by a probe of the ECO's first sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -759,3 +760,96 @@ concrete cases worked through them (cases 69 onwards).
        layers.
      - Spare count and spread per region, and a metal-only ECO run
        against a frozen base-layer check. Open.
+   * - 69
+     - The ECO's frozen table listed the 706 fillers under new cells.
+       Sign-off's placement item compares logic cells only, so every
+       filler name matched no change and the frozen check failed.
+     - serious
+     - Fillers are left out of the table. Those under new cells are
+       reported by the ECO, and every other filler keeps its name and
+       place.
+     - Sign-off's frozen check of the ECO's configuration (run e03,
+       release run r07). Closed.
+   * - 70
+     - The specification expected the sticky bit to cost 20 to 30 ps at
+       SS. Synthesis rebuilds stage 3 of each lane, and the trial lost
+       61 to 111 ps at the lanes (release 1.2: +90.4 ps, trial +20.5
+       ps), and closed only after the repair on routed wires.
+     - moderate
+     - Section 11.4 gives the measured figures, and the ECO's figures
+       step reads every endpoint before and after the ECO.
+     - ``make eco-figures`` (endpoint_changes.txt), runs e03 and r07.
+       Closed.
+   * - 71
+     - New gates tapped the source net of a buffer tree (lane 0's
+       ``mode_2`` from 98.6 um away beside its own five-buffer chain),
+       and repair, free on every net that reached a new cell, built a
+       second chain and put 9 hold buffers on scan inputs of start
+       registers. 851 other endpoints lost more than 2 ps of setup, the
+       worst 56.5 ps.
+     - moderate
+     - Each input takes the nearest copy of its net, hold chains are
+       never tapped, and repair may change only nets between new
+       cells. New loads on start nets remain: 1,077 endpoints lose more
+       than 2 ps and 64 more than 10 ps, the worst 65 ps with +318 ps
+       left. A pin-by-pin comparison of start connections was not
+       written; sign-off's equivalence proof covers the function.
+     - Run e03 (endpoint_changes.txt). Partly closed.
+   * - 72
+     - The targets of section 11.5 disagreed with sign-off's counts: 766
+       cells added where sign-off counts 778 with repair cells, fillers
+       in cells_removed, and 2,405 nets rerouted against a bound of
+       2,500.
+     - minor
+     - The bounds are set from sign-off's own counts of the trial with
+       margin, and the text says that fillers are not counted.
+     - Sign-off's goals check of the ECO's configuration (run r07).
+       Closed.
+   * - 73
+     - The interface specification said that release 1.2 gives one more
+       wherever the rules differ, but its own row -128.5 gives -128
+       under both.
+     - minor
+     - The text limits the difference to negative ties with a quotient
+       of -127.5 or more, and says that ties at -128.5 and below
+       saturate under both rules.
+     - Bench ``requant`` (ties at -128.5, -127.5 and 127.5). Closed.
+   * - 74
+     - A SCALE write and a result that enters the lanes at the same
+       ``clk`` edge were not described. The result takes the old entry,
+       as in release 1.2.
+     - note
+     - The interface specification states it.
+     - None beyond the bench's SCALE write during a job, which does not
+       aim at that edge. Open as a test gap.
+   * - 75
+     - An earlier trial moved the data pin of ``s_axi_rdata[0]`` past
+       its scan multiplexer, and the sweep removed the multiplexer,
+       which broke the chain. The sweep has no guard against that.
+     - note
+     - The endpoint is the multiplexer's functional input, and the sweep
+       stops with an error if it reaches a cell that scan insertion
+       added.
+     - Scan shift simulation on the ECO'd top (run r07). Closed.
+   * - 76
+     - The trial timed functional mode only. Shift mode, flat timing,
+       IR drop and power were not run, so the 1% aims were unchecked.
+     - note
+     - The release run signs off both modes and runs flat timing, IR
+       and power on the ECO'd top.
+     - Run r07. Closed there.
+   * - 77
+     - Shift-mode hold at FF at the NoC inputs reads +6.0 ps after the
+       ECO against +7.64 ps on release 1.2, although no cell or wire of
+       those paths changed. The register clocks move by 0.07 ps with the
+       new wires around them, and sign-off's port reference (the
+       register nearest the mean arrival) moves from
+       ``u_collect.gen_buffer[5].u_buffer.entry[275]`` to
+       ``u_regs.gen_scale[40].value[8]``, which the clock reaches 1.7
+       ps earlier at FF.
+     - minor
+     - None in the ECO, whose frozen clock tree leaves nothing to move.
+       The aim of hold no lower than release 1.2's is missed in shift
+       mode by this reading.
+     - Probe of both layouts with sign-off's reference helper (run
+       e03). Open.

@@ -455,9 +455,11 @@ zero:
 Release 1.2 and earlier (ID 0x5CE0_0100) compute
 ``v = (p + 2**(shift-1)) >> shift`` with an arithmetic shift, which
 rounds a tie upwards. The two rules differ only for a negative ``p``
-whose low ``shift`` bits are exactly ``2**(shift-1)``, where release 1.2
-gives one more than the rule above. Positive ties and every value that
-is not a tie give the same result under both.
+whose low ``shift`` bits are exactly ``2**(shift-1)`` and whose quotient
+is -127.5 or more. There release 1.2 gives one more than the rule
+above. Ties at -128.5 and below saturate to -128 under both rules, and
+positive ties and every value that is not a tie give the same result
+under both.
 
 The cases below show the rule and its edges. The quotient column is
 ``p / 2**shift``.
@@ -483,7 +485,9 @@ any                           48     any         0            0
 
 In INT32 mode results pass unchanged, as before. The table entry is read
 when the result enters the lanes, so a write to SCALE during a job
-applies to the results that enter afterwards.
+applies to the results that enter afterwards. A result that enters the
+lanes at the ``clk`` edge at which the write takes effect is
+requantized with the old entry.
 
 7 Registers
 ===========

@@ -610,27 +610,51 @@ The fan-in cones of the 33 changed registers are compared, cell by cell
 from the registers and ports back, with the routed top's netlist. A
 cell whose function and inputs match a routed cell, through buffers,
 inverters and swapped like pins, is taken as that cell, and only the
-rest of each cone is added. The old cells that are left without a load
-are removed. The register with an asynchronous reset (``s_axi_rdata[0]``)
+rest of each cone is added. Each input of a new cell takes the copy of
+its net (the source net, or a buffered or inverted copy) whose driver
+lies nearest the changed registers that the cell serves. Hold buffer
+chains are never tapped. The old cells that are left without a load are
+removed. The register with an asynchronous reset (``s_axi_rdata[0]``)
 takes its data through its scan multiplexer, whose functional input is
-the endpoint.
+the endpoint, and the sweep stops with an error if it reaches a cell
+that scan insertion added.
 
-A trial on release 1.2's routed top added 766 cells and removed 583
-old ones (the old cones' gates, with their repair and hold buffers).
-The new cells are placed next to the cells that they connect to, with
-every start cell locked, and the fillers that they cover are removed.
-Timing repair may change only the new cells and their nets.
+Synthesis rebuilds stage 3 of each lane from its registers, so the
+unmatched part is far larger than the sticky logic itself. On release
+1.2's routed top the patch adds 766 cells (135 to 186 a lane, the rest
+in the read data decode) and removes 583 old ones, the old cones' gates
+with their repair and hold buffers. The new cells are placed next to
+the cells that they connect to, with every start cell locked, and the
+fillers that they cover are removed. Timing repair, on the placement
+and again on the routed and extracted wires, may change only the new
+cells and the nets between them. Start nets keep their trees, so no
+start register's scan input gets a buffer.
 
 11.4 Timing
 -----------
 
 On release 1.2, sign-off reads +90.4 ps of setup at SS and +35.4 ps of
-hold at FF at the lanes' result registers. The sticky bit runs beside
-the fine shift and meets the increment one gate later, so its cost at
-SS is expected to be about 20 to 30 ps, well within that margin. The
-read data is on ``clk_axi`` (1,418 ps) and its paths have about 190 ps
-of setup slack. The other paths of the top are not touched, so top
-setup and hold should stay as release 1.2's (+3.6 and +7.5 ps).
+hold at FF at the lanes' result registers. The rebuilt stage 3 is
+longer than the old one, and its cells sit in the free sites around
+the lanes. The ECO's own final report (run e03, runs/eco-03-nearest.rst)
+gives the figures below, with every endpoint read the same way before
+and after the ECO.
+
+===============================================  ===========  ==========
+Endpoints                                        Release 1.2  ECO
+===============================================  ===========  ==========
+lanes' result[7:0], worst setup at SS            +90.4 ps     +24.6 ps
+lanes' result[7:0], worst hold at FF             +35.4 ps     +40.8 ps
+``s_axi_rdata[0]``, setup at SS (``clk_axi``)    +237.2 ps    +189.7 ps
+top, worst setup at SS                           +3.6 ps      +3.7 ps
+top, worst hold at FF                            +7.5 ps      +7.6 ps
+===============================================  ===========  ==========
+
+The new cells load start nets that also feed unchanged logic. Of the
+other endpoints, 1,077 lose more than 2 ps of setup and 64 more than
+10 ps, the worst 65 ps at ``s_axi_rdata[21]`` on ``clk_axi``, which
+keeps +318 ps. Hold loses more than 2 ps at 25 endpoints and more than
+10 ps at none. No endpoint comes near the top's worst.
 
 11.5 Frozen Items and Targets
 -----------------------------
@@ -657,10 +681,14 @@ with margin.
 Figure         Bound   Reason
 =============  ======  =========================================================
 cells_added    1,000   the unmatched cone cells and repair buffers
-cells_removed  1,600   dead cone cells and the fillers under new cells
+cells_removed  800     the old cones' gates and buffers left without a load
 cells_moved    0       only new cells are placed
-nets_rerouted  2,500   nets of new cells, of removed cells and their neighbours
+nets_rerouted  3,000   nets of new and removed cells, and neighbours that the
+                       router moves to make room
 =============  ======  =========================================================
+
+Fillers are not counted as placed cells. Those under new cells are
+removed, and every other filler stays under its name and in its place.
 
 Beside these bounds the ECO aims, against release 1.2, at top and flat
 setup and hold no lower than +3.6 and +7.5 ps, and at an SLVT share, IR
