@@ -40,6 +40,10 @@ k06  top       b68a9aa  eco       +2.8      n/a       -12.5      0    12 tracks 
 k07  top       dca403c  eco       +3.62     0         +7.50      0    4 tracks      50,712 top cells
 r05  both      460c2c9  release   +3.62 S   0 S       +7.50 S    0    none          release 1.2; build lost
 r06  both      460c2c9  release   +3.62 S   0 S       +7.50 S    0    none          release 1.2, hand-off
+e01  top ECO   none     eco       -287.3    -2404.8   +7.16      0    none          766 added, 584 removed
+e02  top ECO   none     eco       +3.66     0         +7.60      0    none          778 added, 583 removed
+p01  top ECO   none     partial   +3.66 S   0 S       +6.00 S    n/a  n/a           frozen failed (fillers)
+e03  top ECO   98eb325  eco       +3.66     0         +7.60      0    none          766 added, 583 removed
 ===  ========  =======  ========  ========  ========  =========  ===  ============  =========================
 
 The records are:
@@ -101,6 +105,14 @@ The records are:
   stopped on a race in the check itself, fixed in d3fa2bc and then
   passing on r06's build. The before-and-after table against release
   1.1 is in the record)
+
+* e01 to e03, p01: ``eco-01-rounding.rst`` (the rounding ECO on release
+  1.2's routed top. e01 repaired with the whole library and missed the
+  lanes by 287 ps; e02 closed with the approved list, median placement
+  and repair on routed wires; p01, a partial sign-off of e02, failed
+  frozen on the fillers of the table; e03 takes the nearest copy of
+  each net and repairs new nets only. Hold in e01 to e03 is the flow's
+  func reading, in p01 sign-off's worst, shift at FF)
 
 The flows of runs k01 to k06 stand on the branches clock-a1, clock-a2,
 clock-a3, clock-a5, clock-a7 and clock-a12 of this repository, as their
