@@ -64,6 +64,14 @@ the fix of the scan shift check's race, two reporting scripts
 releases; scripts/eco_extraction_probe.tcl re-reads the ECO's result on
 a given extraction), and a within-core figure in the flat timing report.
 
+Release 1.3, which makes requantization round a tie away from zero as an
+ECO on release 1.2's routed top (doc/specification.rst, section 11), is
+in progress: the specification change, the patches in eco/, the ECO flow
+(flow/rognac_sce_eco/), its sign-off configuration
+(signoff/rognac_sce_eco.toml) and the trial runs e01 to e03
+(runs/eco-01-rounding.rst) have landed. Until its release run passes,
+release 1.2 is the signed-off state.
+
 The targets of the specification against the release run's figures
 (r06, commit 460c2c9) are given below, with release 1.1's top figures
 (r04) where they changed.
@@ -189,10 +197,11 @@ project's sign-off: only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, sign-off function checks, both flows to routing, early constraint checks, floorplan and cell checks, equivalence |
-| `make test` | the bench in the four-state simulator and the reference model check |
-| `make` | every result from the committed files, both levels to GDS |
-| `make signoff` | `make`, then the sign-off command on each level (core first, recorded), then the project's own checks, all of which must pass |
+| `make ci` | the test command: both benches (release 1.2's and the patched copy's), sign-off function checks (release 1.2's top as the lock only, the patched copy with bench, coverage and mutants), both flows to routing and the ECO, early constraint checks, floorplan, cell and frozen-table checks, equivalence of the core, the released top and the ECO'd top |
+| `make test` | release 1.2's bench in the four-state simulator and the reference model check; `make eco-test` does the same on the patched copy |
+| `make` | every result from the committed files: both levels of release 1.2 to GDS, then the rounding ECO on the routed top |
+| `make signoff` | `make`, then the sign-off command on the core and on the ECO's configuration (recorded), then the project's own checks on the ECO'd top, all of which must pass |
+| `make signoff-1.2` | release 1.2's own sign-off: the core and the released top, and the own checks on that top |
 | `make handoff` | the hand-off views into build/handoff, with a manifest (doc/integration.rst, section 1) |
 | `python3 scripts/check_targets.py` | the project's own checks: flat timing in both modes at both corners, scan shift, four-state reset, latency, floorplan, cells |
 
