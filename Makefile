@@ -97,7 +97,7 @@ signoff: all eco eco-figures
 	  signoff run signoff/$$config.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$config; \
 	done
 	$(PYTHON) scripts/check_flow.py --strict
-	$(MAKE) eco-frozen-check
+	$(MAKE) eco-frozen-check eco-test
 	$(MAKE) eco-checks
 
 signoff-1.2: all

@@ -175,8 +175,10 @@ eco-checks:
 	  CHECK_TOP_FIGURES=$(ECO_LAYOUT)/eco.%s.figures \
 	  $(PYTHON) scripts/check_targets.py $(if $(ECO_CHECK_ONLY),--only $(ECO_CHECK_ONLY))
 
-# The patched copy's bench in the four-state simulator and its reference
-# model against its RTL, run from the copy's root
+# The patched copy's bench in the four-state simulator, its reference
+# model against its RTL, run from the copy's root, and the bench against
+# every mutant of the new logic
 eco-test: $(ECO_STAMPS)/src
 	cd $(ECO_SRC) && BENCH_OUT=$(ECO_BUILD)/bench bash scripts/run_bench.sh --fourstate-only
 	cd $(ECO_SRC) && bash scripts/run_model_check.sh && bash scripts/run_model_check.sh --self-test
+	$(PYTHON) scripts/eco_mutants.py --source $(ECO_SRC) --out $(ECO_BUILD)/mutants
