@@ -176,9 +176,14 @@ eco-checks:
 	  $(PYTHON) scripts/check_targets.py $(if $(ECO_CHECK_ONLY),--only $(ECO_CHECK_ONLY))
 
 # The patched copy's bench in the four-state simulator, its reference
-# model against its RTL, run from the copy's root, and the bench against
-# every mutant of the new logic
+# model against its RTL, run from the copy's root, the bench against
+# every mutant of the new logic, and the lane alone over the products
+# that no core can form
 eco-test: $(ECO_STAMPS)/src
 	cd $(ECO_SRC) && BENCH_OUT=$(ECO_BUILD)/bench bash scripts/run_bench.sh --fourstate-only
 	cd $(ECO_SRC) && bash scripts/run_model_check.sh && bash scripts/run_model_check.sh --self-test
 	$(PYTHON) scripts/eco_mutants.py --source $(ECO_SRC) --out $(ECO_BUILD)/mutants
+	mkdir -p $(ECO_BUILD)/lane
+	printf '%s\n' rtl/sce_requant_lane.sv tests/requant_lane_tb.sv > $(ECO_BUILD)/lane/files.f
+	cd $(ECO_SRC) && tools/run_sim.sh $(ECO_BUILD)/lane/files.f requant_lane_tb $(ECO_BUILD)/lane/run.log 1
+	grep '^LANE PASS' $(ECO_BUILD)/lane/run.log
