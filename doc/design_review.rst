@@ -723,7 +723,8 @@ the pins and the placement of release 1.2. The ECO's specification and
 plan were then given a review of their own by a reviewer with no part
 in them, working from the requirements and the changed sections, with
 concrete cases worked through them (cases 69 to 76). Case 77 was found
-by a probe of the ECO's first sign-off run.
+by a probe of the ECO's first sign-off run, and cases 78 and 79 while
+the testbench change was written.
 
 .. list-table::
    :header-rows: 1
@@ -853,3 +854,24 @@ by a probe of the ECO's first sign-off run.
        mode by this reading.
      - Probe of both layouts with sign-off's reference helper (run
        e03). Open.
+   * - 78
+     - A negative tie at shift 47 (``p = -2**46``, a row of the
+       interface specification's table) cannot be produced by a job:
+       the accumulator stays within 288 products of INT8 values, so
+       ``|p|`` stays below about 2**38.2 and the highest reachable tie
+       is at shift 38.
+     - note
+     - The interface specification says so. The bench covers ties up to
+       shift 38 and the largest products at shifts 39 to 47; the lane is
+       tested alone over every shift to 47.
+     - Bench ``requant`` and tests/requant_lane_tb.sv (``make
+       eco-test``). Closed.
+   * - 79
+     - The ports do not show when a result enters the lanes, so a SCALE
+       write during a job can only be judged where no result is in
+       flight; at any other moment a few results may take either entry.
+     - note
+     - The bench writes the table while a two-row job waits for its
+       second row, and checks the rows against the old and the new
+       entries.
+     - Bench ``requant``. Closed for that point of a job.

@@ -337,6 +337,15 @@ the README and in signoff/pending. The SRAM timing and power of
 sections 1 and 3.3 remain estimates until the SRAM views have their own
 corners.
 
+Two findings wait for the next base-layer release, because release 1.3
+is an ECO that keeps every pin and every placed cell of release 1.2
+(design review, cases 67 and 68). The NoC flit buses keep the pin order
+of release 1.1, in which 135 of the 255 neighbouring pairs of
+``noc_in_flit`` and 62 of the 127 of ``noc_out_flit`` step down in bit
+index along the north edge, so a router channel that arrives in bit
+order must cross its own wires. The layout carries no spare cells, so
+a later functional change needs every layer again.
+
 9 Changes from Release 1.1
 ==========================
 

@@ -453,15 +453,19 @@ zero:
    out = min(127, max(-128, v))
 
 Release 1.2 and earlier (ID 0x5CE0_0100) compute
-``v = (p + 2**(shift-1)) >> shift`` with an arithmetic shift, which
-rounds a tie upwards. The two rules differ only for a negative ``p``
+``v = (p + 2**(shift-1)) >> shift`` with an arithmetic shift for shift 1
+to 47, which rounds a tie upwards, and the same results as above at
+shift 0 and from 48 on. The two rules differ only for a negative ``p``
 whose low ``shift`` bits are exactly ``2**(shift-1)`` and whose quotient
 is -127.5 or more. There release 1.2 gives one more than the rule
 above. Ties at -128.5 and below saturate to -128 under both rules, and
 positive ties and every value that is not a tie give the same result
 under both.
 
-The cases below show the rule and its edges. The quotient column is
+A core's accumulator stays within 288 products of INT8 values, so
+``|p|`` stays below about 2**38.2 and no tie can occur at a shift of 39
+or more. The rule still holds there for any ``acc`` and ``scale``. The
+cases below show the rule and its edges. The quotient column is
 ``p / 2**shift``.
 
 ============================  =====  ==========  ===========  ===========

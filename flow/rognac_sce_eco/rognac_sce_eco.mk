@@ -151,6 +151,13 @@ eco-figures: $(ECO_STAMPS)/layout
 	} > $(ECO_LAYOUT)/endpoint_changes.txt
 	cat $(ECO_LAYOUT)/endpoint_changes.txt
 
+# The README's picture, a small copy of the ECO'd top
+.PHONY: eco-readme-picture
+eco-readme-picture: $(ECO_STAMPS)/layout
+	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_PICTURE_LEFS)" \
+	  CORE_LEF=$(TOP_CORE_LEF) STAGE_DEF=$(ECO_LAYOUT)/6_final.def STAGE_PNG=doc/images/rognac_sce.png \
+	  PICTURE_RESOLUTION=0.8 $(PICTURE_TOOL) flow/rognac_sce/picture.tcl > $(ECO_LAYOUT)/readme.png.log 2>&1
+
 eco-pictures: $(ECO_STAMPS)/layout
 	TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef SC_LEFS="$(TOP_PICTURE_LEFS)" \
 	  CORE_LEF=$(TOP_CORE_LEF) STAGE_DEF=$(ECO_LAYOUT)/6_final.def STAGE_PNG=$(ECO_LAYOUT)/6_final.png \
