@@ -840,20 +840,22 @@ the testbench change was written.
        and power on the ECO'd top.
      - Run r07. Closed there.
    * - 77
-     - Shift-mode hold at FF at the NoC inputs reads +6.0 ps after the
-       ECO against +7.64 ps on release 1.2, although no cell or wire of
-       those paths changed. The register clocks move by 0.07 ps with the
-       new wires around them, and sign-off's port reference (the
-       register nearest the mean arrival) moves from
-       ``u_collect.gen_buffer[5].u_buffer.entry[275]`` to
-       ``u_regs.gen_scale[40].value[8]``, which the clock reaches 1.7
-       ps earlier at FF.
+     - Sign-off's worst hold at FF depends on which register is taken as
+       the port reference, the one nearest the mean clock arrival. The
+       new wires move register clocks by about 0.07 ps, and the pick
+       moves with them, although no cell or wire of the port paths
+       changed. On layout e02 shift-mode hold at the NoC inputs read
+       +6.0 ps against +7.64 ps on release 1.2, because the reference
+       moved from ``u_collect.gen_buffer[5].u_buffer.entry[275]`` to
+       ``u_regs.gen_scale[40].value[8]``, which the clock reaches
+       1.7 ps earlier. On layout e03 shift mode reads +7.64 ps again and
+       func mode +7.48 ps against +7.50 ps.
      - minor
      - None in the ECO, whose frozen clock tree leaves nothing to move.
-       The aim of hold no lower than release 1.2's is missed in shift
-       mode by this reading.
-     - Probe of both layouts with sign-off's reference helper (run
-       e03). Open.
+       The aim of hold no lower than release 1.2's is missed by
+       0.03 ps in func mode by this reading.
+     - Probe of both layouts with sign-off's reference helper (p01),
+       sign-off of e03 and r07. Open.
    * - 78
      - A negative tie at shift 47 (``p = -2**46``, a row of the
        interface specification's table) cannot be produced by a job:

@@ -70,7 +70,10 @@ in progress: the specification change, the patches in eco/, the ECO flow
 (flow/rognac_sce_eco/), its sign-off configuration
 (signoff/rognac_sce_eco.toml) and the trial runs e01 to e03
 (runs/eco-01-rounding.rst) have landed. Until its release run passes,
-release 1.2 is the signed-off state.
+release 1.2 is the signed-off state. `.ci/run` passed on 8c07d24 in
+37 minutes (runs/excerpts/ci-8c07d24.txt), from a fresh clone with an
+empty HOME, beside the release run of that commit; it checks release
+1.2's locked top RTL and bench as the lock only.
 
 The targets of the specification against the release run's figures
 (r06, commit 460c2c9) are given below, with release 1.1's top figures
