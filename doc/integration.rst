@@ -532,3 +532,14 @@ s_axi outputs               c2q max   699.0       700.9       392.4       393.2
 The new read data decode loads the AXI register paths, so an AXI input
 must arrive up to 2.7 ps earlier and the read data comes up to 1.9 ps
 later. Both stay far inside the AXI budget of 638 ps.
+
+10.4 Timing, Power and IR Drop
+------------------------------
+
+Sign-off reads +3.80 ps of setup at the NoC inputs (func, SS; release
+1.2: +3.62 ps) and +7.48 ps of hold (func, FF; +7.50 ps), with
++7.64 ps in shift mode at FF as before. The port paths did not change;
+the difference comes from the reference register of section 4.2 (design
+review, case 77). The cluster draws 640.4 mW at the workload, as in
+release 1.2, and the top's static drop is 1.20% on VDD and 0.86% on
+VSS, unchanged.

@@ -44,6 +44,7 @@ e01  top ECO   none     eco       -287.3    -2404.8   +7.16      0    none      
 e02  top ECO   none     eco       +3.66     0         +7.60      0    none          778 added, 583 removed
 p01  top ECO   none     partial   +3.66 S   0 S       +6.00 S    n/a  n/a           frozen failed (fillers)
 e03  top ECO   98eb325  eco       +3.66     0         +7.60      0    none          766 added, 583 removed
+r07  core+ECO  8c07d24  release   +3.80 S   0 S       +7.48 S    0    none          release 1.3, hand-off
 ===  ========  =======  ========  ========  ========  =========  ===  ============  =========================
 
 The records are:
@@ -114,10 +115,17 @@ The records are:
   each net and repairs new nets only. Hold in e01 to e03 is the flow's
   func reading, in p01 sign-off's worst, shift at FF)
 
+* r07: ``release-1.3.rst`` (``make signoff``, ``signoff run
+  --release`` of the core and of the ECO's configuration and ``make
+  handoff`` on release 1.3 from a clean checkout; SIGNOFF PASS for both,
+  every own check passes on the ECO'd top, the start equal to release
+  1.2 byte for byte, and the before-and-after table against release 1.2)
+
 The flows of runs k01 to k06 stand on the branches clock-a1, clock-a2,
 clock-a3, clock-a5, clock-a7 and clock-a12 of this repository, as their
 records name them, and were not merged into main.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded
-for each level, and ``excerpts/`` the verdict lines of the latest whole
-run (r06).
+for each level and for the ECO's configuration, and ``excerpts/`` the
+verdict lines of the latest whole runs (r06 for release 1.2, r07 for
+release 1.3).
