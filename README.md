@@ -14,9 +14,10 @@ retires 32 nonzero INT8 MACs per cycle.
 The picture is made by `make eco-readme-picture` (flow/rognac_sce/picture.tcl)
 from the ECO'd top of release run r07 (commit 8c07d24, release 1.3).
 
-## Status: release 1.3, signed off
+## Status: release 1.3, release run in progress
 
-**Release 1.3 is commit 8c07d24, and it is signed off.** From a clean
+**Release 1.3 is commit 8c07d24. Until its release runs and hand-off
+end, release 1.2 (460c2c9) stays the signed-off release.** From a clean
 checkout with an empty build folder (run r07, runs/release-1.3.rst),
 `make signoff` built release 1.2's two levels again, whose routed DEFs
 equal release 1.2's byte for byte, made the rounding ECO on the routed
