@@ -129,7 +129,17 @@ reset, proved unreachable in the specification, section 5.2).
 4 Release Runs and Hand-off
 ===========================
 
-@RELEASE@
+``signoff run --release`` of both configurations ran side by side from
+03:07 to 04:32: SIGNOFF PASS for ``sce_core`` (29 checks) and for
+``rognac_sce_eco`` (32 checks, record 23 of 23 against the figures that
+the recorded run wrote; DRC 79 minutes). ``runs/signoff.csv`` was then
+restored to the commit's copy, and ``make handoff`` built the 22
+hand-off files from the ECO'd top from 04:32 to 04:48, 6 marked as
+estimates, under the clean commit ``8c07d24``. Its clock insertion
+report (runs/excerpts/r07-clock_insertion.txt) and Liberty models
+equal those of an earlier hand-off of the same commit on the working
+build. The recorded figures of the ECO's configuration were committed
+after the run.
 
 At 03:10, while the release runs were starting, ``make handoff`` was
 started from a second clean clone of 8c07d24 whose build folder was a
@@ -147,6 +157,10 @@ of ``make`` found nothing to redo.
 5 Not Checked
 =============
 
+* The figures of the ECO's configuration in ``runs/signoff.csv`` were
+  first written by this run, so the release commit itself holds none;
+  the record check of the release run compared with the ones that the
+  recorded run had just written.
 * DRC ran on the 386 windows of 1,927 that sign-off draws by default,
   as in release 1.2. The ECO's cells lie in the band, where the default
   draw has windows, but how many windows hold new cells was not counted.

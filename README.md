@@ -14,10 +14,9 @@ retires 32 nonzero INT8 MACs per cycle.
 The picture is made by `make eco-readme-picture` (flow/rognac_sce/picture.tcl)
 from the ECO'd top of release run r07 (commit 8c07d24, release 1.3).
 
-## Status: release 1.3, release run in progress
+## Status: release 1.3, signed off
 
-**Release 1.3 is commit 8c07d24. Until its release runs and hand-off
-end, release 1.2 (460c2c9) stays the signed-off release.** From a clean
+**Release 1.3 is commit 8c07d24, and it is signed off.** From a clean
 checkout with an empty build folder (run r07, runs/release-1.3.rst),
 `make signoff` built release 1.2's two levels again, whose routed DEFs
 equal release 1.2's byte for byte, made the rounding ECO on the routed
@@ -28,7 +27,10 @@ project's own checks then passed on the ECO'd top: check_flow.py
 copy's bench (12 of 12 runs in the four-state simulator), reference
 model, 15 of 15 mutants of the new logic, the lane testbench, and
 check_targets.py 14 of 14 (flat timing, scan shift, four-state reset,
-latency, floorplan, cells). The release runs are in progress. The frozen start's own sign-off
+latency, floorplan, cells). `signoff run --release` then gave SIGNOFF
+PASS for both (29 and 32 checks), and `make handoff` built the 22
+hand-off files, 6 marked as estimates, from the ECO'd top, under the
+clean commit. The frozen start's own sign-off
 is release 1.2's (runs r05 and r06) and was not run again.
 signoff/pending is empty.
 
@@ -62,10 +64,13 @@ own configuration, signoff/rognac_sce.toml. `.ci/run` passed on
 the release run; it runs release 1.2's locked top RTL and bench as the
 lock only, and the patched copy's bench, coverage and mutants.
 
-Since 8c07d24 only records and documents have landed: the run record,
-excerpts, the recorded figures of the ECO's configuration in
-runs/signoff.csv, the integration notes for 1.3, this README and its
-picture.
+Since 8c07d24 only records, documents and one make target have landed:
+the run record, excerpts, the recorded figures of the ECO's configuration
+in runs/signoff.csv, the integration notes for 1.3, the interface
+specification's note that no job can make a tie at a shift of 39 or
+more, review cases 77 to 79, this README and its picture, and
+`make eco-readme-picture`, which draws it. None changes the design, the
+layout or a check.
 
 The targets of the specification against the release run's figures
 (r07, commit 8c07d24) are given below, with release 1.2's top figures
