@@ -48,7 +48,7 @@ module sce_axil_regs
   output logic                      irq
 );
 
-  localparam logic [31:0] ID_VALUE     = 32'h5CE0_0100;
+  localparam logic [31:0] ID_VALUE     = 32'h5CE0_0101;
   localparam logic [31:0] CONFIG_VALUE = {20'b0, 4'(NUM_CORES), 8'(DENSE_CH)};
 
   // Word addresses

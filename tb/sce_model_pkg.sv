@@ -32,7 +32,7 @@ package sce_model_pkg;
   localparam logic [11:0] REG_JOB_COUNT  = 12'h040;
   localparam logic [11:0] REG_SCALE      = 12'h100;
 
-  localparam logic [31:0] ID_VALUE     = 32'h5CE0_0100;
+  localparam logic [31:0] ID_VALUE     = 32'h5CE0_0101;
   localparam logic [31:0] CONFIG_VALUE = 32'h0000_0610;
 
   localparam int ERROR_DESCRIPTOR = 0;
@@ -116,17 +116,40 @@ package sce_model_pkg;
   // =================================================================
   function automatic logic [7:0] requantize(int acc, bit [21:0] entry);
     longint product;
-    longint rounding;
+    longint magnitude;
     longint value;
     int     shift;
 
-    shift    = int'(entry[21:16]);
-    product  = longint'(acc) * longint'({48'd0, entry[15:0]});
-    rounding = (shift == 0) ? 64'sd0 : (64'sd1 <<< (shift - 1));
-    value    = (product + rounding) >>> shift;
+    shift     = int'(entry[21:16]);
+    product   = longint'(acc) * longint'({48'd0, entry[15:0]});
+    magnitude = (product < 0) ? -product : product;
+
+    // A tie rounds away from zero
+    if (shift == 0) value = product;
+    else if (shift >= 48) value = 0;
+    else begin
+      value = (magnitude + (64'sd1 <<< (shift - 1))) >>> shift;
+      if (product < 0) value = -value;
+    end
     if (value > 127)  value = 127;
     if (value < -128) value = -128;
     return value[7:0];
+  endfunction
+
+  // Sign of a product that lies exactly halfway between two steps, else 0
+  function automatic int tie_sign(int acc, bit [21:0] entry);
+    longint product;
+    longint magnitude;
+    longint half;
+    int     shift;
+
+    shift     = int'(entry[21:16]);
+    product   = longint'(acc) * longint'({48'd0, entry[15:0]});
+    magnitude = (product < 0) ? -product : product;
+    if (shift == 0 || shift >= 48 || product == 0) return 0;
+    half = 64'sd1 <<< (shift - 1);
+    if ((magnitude & ((half <<< 1) - 1)) != half) return 0;
+    return (product < 0) ? -1 : 1;
   endfunction
 
   // =================================================================
@@ -165,6 +188,10 @@ package sce_model_pkg;
     int          jobs_done  [NUM_CORES];
     int          results    [NUM_CORES];
 
+    // Ties requantized per channel, counted as packets are checked
+    int          negative_ties [NUM_CHANNELS];
+    int          positive_ties [NUM_CHANNELS];
+
     function new();
       foreach (scale_known[ch]) scale_known[ch] = 0;
       foreach (row_count[core]) begin
@@ -194,6 +221,13 @@ package sce_model_pkg;
       irq_status  = 0;
       error_flags = 0;
       reset_seen  = 1;
+    endfunction
+
+    function void clear_ties();
+      foreach (negative_ties[ch]) begin
+        negative_ties[ch] = 0;
+        positive_ties[ch] = 0;
+      end
     endfunction
 
     function void axi_reset();
@@ -327,6 +361,15 @@ package sce_model_pkg;
       return 1;
     endfunction
 
+    // Results that enter the lanes after a SCALE write take the new entry.
+    // Call this only while no result of a pending job is in flight.
+    function void rescale_pending();
+      bit pending_job [int];
+      foreach (expected[index]) pending_job[expected[index].job] = 1;
+      foreach (pending_job[job])
+        for (int ch = 0; ch < NUM_CHANNELS; ch++) job_scale[job * NUM_CHANNELS + ch] = scale_mem[ch];
+    endfunction
+
     function int accumulate(int job, int y, int o, int x, int column, output bit missing);
       descriptor_t desc  = job_desc[job];
       int          core  = job_core[job];
@@ -390,9 +433,14 @@ package sce_model_pkg;
           missing |= gap;
           if (desc.int32)
             data[32*column +: 32] = acc;
-          else
-            data[32*k + 8*column +: 8] =
-              requantize(acc, job_scale[job * NUM_CHANNELS + 4 * group + column]);
+          else begin
+            int        channel = 4 * group + column;
+            bit [21:0] entry   = job_scale[job * NUM_CHANNELS + channel];
+            int        sign    = tie_sign(acc, entry);
+            data[32*k + 8*column +: 8] = requantize(acc, entry);
+            if (sign < 0) negative_ties[channel]++;
+            if (sign > 0) positive_ties[channel]++;
+          end
         end
     endfunction
 
