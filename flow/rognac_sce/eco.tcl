@@ -156,7 +156,7 @@ for {set pass 0} {$pass < $passes} {incr pass} {
     foreach inst [path_cells $path_end] {
       if {[get_property $endpoint slack_min] >= $hold_margin} break
       set master [get_property $inst ref_name]
-      set slower [twin $master [dict get {SL R R L L ""} [flavour $master]]]
+      set slower [twin $master [dict get {SL L L R R ""} [flavour $master]]]
       if {$slower eq ""} continue
       swap $inst $slower
       if {[pin_slack $inst slack_max] < $setup_margin} {
