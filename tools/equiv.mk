@@ -15,7 +15,7 @@ equiv_rtl     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 
 .PHONY: equiv equiv-core equiv-top equiv-eco
 
-equiv: equiv-core equiv-top equiv-eco
+equiv: equiv-core equiv-top
 
 # ===================================================================
 # One level
@@ -111,9 +111,10 @@ equiv-top:
 # ECO'd top
 # ===================================================================
 
-# The ECO'd top against the patched RTL, in the same two steps: the
-# patched RTL to its synthesized netlist, then that netlist to the
-# netlist written from the ECO's database
+# Release 1.3's ECO'd top against the patched RTL, in the same two
+# steps, at commit 8c07d24, whose Makefile includes the ECO: the patched
+# RTL to its synthesized netlist, then that netlist to the netlist
+# written from the ECO's database
 EQUIV_ECO_DIR     ?= $(EQUIV_DIR)/eco
 EQUIV_ECO_SYNTH   ?= $(ECO_NETLIST)
 EQUIV_ECO_NETLIST ?= $(ECO_LAYOUT)/6_final.v

@@ -43,7 +43,7 @@ pnr_run = $(PNR_TOOL) -threads $(FLOW_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 PICTURE_TOOL = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # The router's round of repair, extraction and routing on a routed design,
-# which the layout ECO sources
+# which release 1.3's layout ECO sources at commit 8c07d24
 ROUTED_REPAIR_HOOK := $(FLOW_ROOT)/tools/routed_repair.tcl
 
 # The router's own session picks another port budget reference than
