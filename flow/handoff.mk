@@ -10,22 +10,7 @@ HANDOFF_WORK  := $(HANDOFF)/work
 HANDOFF_SPEF  := $(HANDOFF_TOP)/rognac_sce.spef
 HANDOFF_MODES := func shift
 
-# Release 1.3 hands off the ECO'd top; HANDOFF_SOURCE=release gives the
-# routed top of release 1.2 instead
-HANDOFF_SOURCE ?= eco
-ifeq ($(HANDOFF_SOURCE),release)
-HANDOFF_TOP_TARGET  := top
-HANDOFF_TOP_ODB     := $(TOP_RESULT)/6_final.odb
-HANDOFF_TOP_DEF     := $(TOP_STAGES)/6_final.def
-HANDOFF_TOP_GDS     := $(TOP_RESULT)/6_final.gds
-HANDOFF_TOP_NETLIST := $(TOP_RESULT)/6_final.v
-else
-HANDOFF_TOP_TARGET  := eco
-HANDOFF_TOP_ODB     := $(ECO_LAYOUT)/6_final.odb
-HANDOFF_TOP_DEF     := $(ECO_LAYOUT)/6_final.def
-HANDOFF_TOP_GDS     := $(ECO_RESULT)/6_final.gds
-HANDOFF_TOP_NETLIST := $(ECO_LAYOUT)/6_final.v
-endif
+HANDOFF_TOP_DEF := $(TOP_STAGES)/6_final.def
 
 HANDOFF_PLATFORM := $(FLOW_HOME)/platforms/asap7
 HANDOFF_TECH_LEF := $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
@@ -43,7 +28,7 @@ SRAM_ESTIMATE := SRAM timing is the fakeram typical corner at every corner
 
 .PHONY: handoff handoff-start handoff-core handoff-cells handoff-sdc handoff-top handoff-clock
 
-handoff: core-views $(HANDOFF_TOP_TARGET)
+handoff: core-views top
 	$(MAKE) --no-print-directory handoff-start
 	$(MAKE) --no-print-directory handoff-core handoff-cells handoff-sdc
 	$(MAKE) --no-print-directory handoff-top handoff-clock
@@ -54,13 +39,10 @@ handoff-start:
 	rm -rf $(HANDOFF)
 	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) start --root $(FLOW_ROOT)
 
-# The stage DEF, which OpenROAD reads, if the routed database is newer.
-# The ECO writes its own.
-ifeq ($(HANDOFF_SOURCE),release)
+# The stage DEF, which OpenROAD reads, if the routed database is newer
 $(HANDOFF_TOP_DEF): $(TOP_RESULT)/6_final.odb
 	mkdir -p $(TOP_STAGES)
 	STAGE_ODB=$< STAGE_DEF=$@ $(call pnr_run,flow/rognac_sce/write_def.tcl,$@.log)
-endif
 
 # ===================================================================
 # Core partition
@@ -143,11 +125,11 @@ handoff-top: $(HANDOFF_SDC_DONE)
 	grep -v '^ *set_driving_cell' $(HANDOFF_TOP)/rognac_sce_func.sdc > $(HANDOFF_VIEW_SDC)
 	$(foreach corner,slow typical fast,\
 	  VIEW_NAME=rognac_sce VIEW_CORNER=$(corner) VIEW_DIR=$(HANDOFF_TOP) VIEW_SDC=$(HANDOFF_VIEW_SDC) \
-	  VIEW_ODB=$(HANDOFF_TOP_ODB) VIEW_SPEF=$(HANDOFF_SPEF) \
+	  VIEW_ODB=$(TOP_RESULT)/6_final.odb VIEW_SPEF=$(HANDOFF_SPEF) \
 	  VIEW_LIBS="$(call HANDOFF_TOP_LIBS,$(corner))" \
 	  $(call pnr_run,flow/common/block_views.tcl,$(HANDOFF_WORK)/views_$(corner).log) &&) true
-	cp $(HANDOFF_TOP_GDS) $(HANDOFF_TOP)/rognac_sce.gds
-	cp $(HANDOFF_TOP_NETLIST) $(HANDOFF_TOP)/rognac_sce.v
+	cp $(TOP_RESULT)/6_final.gds $(HANDOFF_TOP)/rognac_sce.gds
+	cp $(TOP_RESULT)/6_final.v $(HANDOFF_TOP)/rognac_sce.v
 	cp $(CORE_VIEWS)/sce_core.v $(HANDOFF_TOP)/sce_core.v
 	$(HANDOFF_RECORD) --target $@ --note "the six cores merged in" $(HANDOFF_TOP)/rognac_sce.gds
 	$(HANDOFF_RECORD) --target $@ --note "abstract of the whole cluster" $(HANDOFF_TOP)/rognac_sce.lef
@@ -170,7 +152,7 @@ handoff-clock: $(HANDOFF_SDC_DONE)
 	mkdir -p $(HANDOFF)/reports
 	$(foreach corner,slow typical fast,\
 	  CORNER=$(corner) LIB_FILES="$(call HANDOFF_FLAT_LIBS,$(corner))" \
-	  TOP_NETLIST=$(HANDOFF_TOP_NETLIST) CORE_NETLIST=$(CORE_VIEWS)/sce_core.v \
+	  TOP_NETLIST=$(TOP_RESULT)/6_final.v CORE_NETLIST=$(CORE_VIEWS)/sce_core.v \
 	  TOP_SPEF=$(HANDOFF_SPEF) CORE_SPEF=$(CORE_VIEWS)/sce_core.spef SDC=constraints/rognac_sce_func.sdc \
 	  $(HANDOFF_FLAT_TOOL) scripts/clock_insertion.tcl > $(HANDOFF_WORK)/insertion_$(corner).log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/insertion_$(corner).log; exit 1; };) true

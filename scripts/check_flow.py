@@ -81,7 +81,7 @@ def unrouted_nets(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("levels", nargs="*", default=list(LEVELS))
+    parser.add_argument("levels", nargs="*", default=["sce_core", "rognac_sce"])
     parser.add_argument("--root", default=".")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--strict", action="store_true", help="a pending row does not excuse a miss")

@@ -2,7 +2,7 @@
 # rognac_sce.shared.toml  Modes, macros and structure of the top
 # ===================================================================
 
-# Shared by the released top's configuration and by its ECO's
+# Shared by the top's configuration and by the rounding ECO's
 
 # ------------------------------------------------------------------
 # Modes

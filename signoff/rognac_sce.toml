@@ -10,3 +10,12 @@ patience = 3
 synth = "build/rognac_sce/synth/rognac_sce.v"
 def   = "build/rognac_sce/stages/6_final.def"
 gds   = "build/rognac_sce/orfs/results/asap7/rognac_sce/base/6_final.gds"
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# The lanes round a negative tie upwards, as release 1.2 did
+[[fault]]
+patch = "tests/faults/ties_upward.patch"
+fails = "bench"

@@ -2,6 +2,8 @@
 # rognac_sce_eco.toml  Sign-off configuration of the rounding ECO
 # ===================================================================
 
+# Runs at commit 8c07d24, whose build makes the ECO
+
 include = ["signoff/rognac_sce.limits.toml", "signoff/rognac_sce.power.toml", "signoff/rognac_sce.shared.toml",
            "signoff/rognac_sce_eco.frozen.toml"]
 design  = "build/rognac_sce_eco/src/designs/rognac_sce.json"

@@ -2,10 +2,10 @@
 # rognac_sce_eco.mk  Rounding ECO on the released cluster top
 # ===================================================================
 
-# Release 1.2 stays the frozen design: its RTL, bench, model and scripts
-# build its databases unchanged. The change is kept as patches in eco/,
-# applied to a copy under the build folder, and the ECO edits the routed
-# top of release 1.2.
+# Release 1.3's ECO, built at commit 8c07d24 only, where rtl/, tb/ and
+# model/ are release 1.2's and the Makefile includes this file. The
+# change is kept as patches in eco/, applied to a copy under the build
+# folder, and the ECO edits the routed top of release 1.2.
 ECO_BUILD   := $(BUILD)/rognac_sce_eco
 ECO_SRC     := $(ECO_BUILD)/src
 ECO_STAMPS  := $(ECO_BUILD)/stamps
