@@ -33,9 +33,11 @@ Checks of the hand-off          reports/                                   SDC c
 
 Each Liberty model is written in a session of its own corner from the
 functional constraints without their port drivers, with the clock
-source latency at 0. The cluster's models leave out the exceptions to
-the scan outputs, so their arcs to ``scan_out`` can be tighter than
-the constraints. ASAP7 has one RC set, so each level has one SPEF,
+source latency at 0. The cluster's models time func mode only and carry
+no hold check at ``scan_in``. They leave out the exceptions to the scan
+outputs, so their arcs to ``scan_out`` can be tighter than the
+constraints. Shift mode is timed flat, with the netlists, SPEF and the
+shift constraints. ASAP7 has one RC set, so each level has one SPEF,
 which serves SS, TT and FF. The fakeram Liberty has a typical corner
 only, so every Liberty model of either level times the SRAMs at TT. The
 manifest marks those files as estimates, as is the SRAM power in

@@ -73,8 +73,9 @@ A reset of ``rst_n`` alone has the following effect:
   their values.
 * The reset-seen flag (STATUS bit 8) reads 1 for a read whose handshake
   is at E0+5 or later (section 2.3). A read whose ``s_axi_arready`` was
-  already high when ``clk_axi`` stopped has its handshake at E0+3 and
-  returns the value from before the reset.
+  already high when ``clk_axi`` stopped has its handshake at E0+3. It
+  returns the reset-seen flag from before the reset, and the
+  ``clk``-domain fields as ``rst_n`` has cleared them.
 * The line buffer, weight banks, metadata bank and permutation tables
   keep their contents, but the line buffer fill state is cleared, so rows
   must be sent again.
@@ -264,15 +265,19 @@ Bits        Field     Meaning
                       PERM)
 ==========  ========  =====================================================
 
+Other bits are ignored, apart from the descriptor fields of a JOB head
+flit (section 4.4).
+
 Data flit ``i`` of a packet (counting from 0) is written at address
 ``start + i``, modulo 512 for LINE and modulo 256 for the others. A flit
 goes to every core in the mask in the same cycle, and waits until every
 one of those cores has a free write queue entry. A JOB packet is its head
 flit alone, which carries the job descriptor (section 4.4).
 
-A packet is dropped, and ERROR bit 1 set, when its type is 5, 6 or 7 or
-its mask is 0. A data flit that arrives outside a packet is dropped and
-sets ERROR bit 1. A head flit that arrives inside a packet closes the old
+A data flit that arrives outside a packet is dropped and sets ERROR
+bit 1. A packet is dropped, and ERROR bit 1 set, when its type is 5, 6
+or 7 or its mask is 0. Its data flits are dropped as flits outside a
+packet. A head flit that arrives inside a packet closes the old
 packet and opens a new one. A JOB head flit without ``noc_in_tail``
 opens no packet for data.
 
@@ -318,6 +323,8 @@ Bits        Field       Meaning
 [43:40]     cbase       first output channel group, 0 to 15
 ==========  ==========  ==============================================================
 
+Other bits are ignored.
+
 A descriptor is rejected when ``rows`` is 0, ``groups`` is 0 or over
 16, ``cbase + groups`` is over 16, or ``groups * taps * 4`` is over 128,
 where ``taps`` is 9 for 3x3 and 1 for 1x1. A rejected descriptor pulses
@@ -336,6 +343,13 @@ has sent its last result, then starts the job. LINE, WEIGHT, META and
 PERM entries behind it wait for it to start. A sender must therefore send
 all rows of a job before the descriptor of the next job.
 
+Because a slot of the line buffer (section 5.2) is freed only by the
+job that reads its row, a sender must also send the descriptor of the
+job that reads row n-4, and every flit of rows up to n-2, before the
+first flit of row n. A flit sent earlier can wait for ever at the head
+of the write queue and stop the input for every core until the next
+``rst_n``. Flits of two consecutive rows can therefore be interleaved.
+
 A WEIGHT or META write takes the bank port for one cycle and stalls a
 running job for that cycle. A write into the half that a running job
 reads is carried out, and the results of that job are then undefined.
@@ -347,9 +361,9 @@ allowed and makes its results undefined.
 
 The line buffer holds four rows of a 64-pixel strip in slots 0 to 3.
 Input row n, counted over all jobs since the last ``rst_n``, belongs in
-slot n mod 4. A row is complete when all 128 of its flits (64 pixels,
-two halves each) have been written. A job reads a row only once it is
-complete.
+slot n mod 4. A row is complete at the 128th LINE write into its slot,
+so each of its 128 pixel halves (64 pixels, two halves each) must be
+written exactly once. A job reads a row only once it is complete.
 
 A slot whose row is still needed accepts no writes, except that the
 pixels of a row in its last use are released as the job passes them:
@@ -407,9 +421,12 @@ queue: IRQ_STATUS bit k is set and JOB_COUNT k is incremented.
 The cluster sends one flit in each cycle in which it holds a credit. Its
 credit count is 0 after ``rst_n`` and rises by one in each cycle with
 ``noc_out_credit`` high. The router returns credits only after it has
-seen the first ``noc_in_credit``. Each output packet is two flits: a
-head flit and a data flit, sent back to back when two credits are held
-or separated otherwise. The out-flit queue holds 4 flits.
+seen the first ``noc_in_credit``, and gives at most 255 credits beyond
+the flits it has received. A flit that waits for a credit sampled at
+``clk`` edge e is sampled by the router at e+3. Each output packet is
+two flits: a head flit and a data flit, sent back to back when two
+credits are held or separated otherwise. The out-flit queue holds 4
+flits.
 
 6.2 Output Packet
 -----------------
@@ -499,15 +516,21 @@ requantized with the old entry.
 7.1 Access Rules
 ----------------
 
-The AXI4-Lite slave handles one write and one read at a time. When both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high, ``s_axi_awready`` and
-``s_axi_wready`` rise together for one cycle. A write takes effect only
+The AXI4-Lite slave handles one write and one read at a time.
+``s_axi_awready`` and ``s_axi_wready`` rise together for one cycle at
+the first ``clk_axi`` edge that samples both ``s_axi_awvalid`` and
+``s_axi_wvalid`` high while no write response is pending.
+``s_axi_arready`` rises for one cycle at the first ``clk_axi`` edge that
+samples ``s_axi_arvalid`` high while no read response is pending. The
+handshake is at the next ``clk_axi`` edge, and ``s_axi_bvalid`` or
+``s_axi_rvalid`` rises at the handshake edge. A write takes effect only
 at a ``clk_axi`` edge at which ``s_axi_awvalid``, ``s_axi_wvalid`` and
-``s_axi_awready`` are all high. Byte strobes apply to RW fields.
-Addresses are word aligned (bits [1:0] are ignored). A read of an unmapped address returns 0, and a write to it
-or to a read-only field has no effect; every response is OKAY. When a
-read and a write are accepted in the same ``clk_axi`` cycle, the read
-returns the value from before the write.
+``s_axi_awready`` are all high.
+
+Byte strobes apply to RW fields only. A W1C write clears the flags whose
+data bits are 1, whatever its strobes. Addresses are word aligned (bits
+[1:0] are ignored). A read of an unmapped address returns 0, and a write
+to it or to a read-only field has no effect. Every response is OKAY.
 
 The W1C flags of IRQ_STATUS and ERROR live in the ``clk`` domain. An
 event at ``clk`` edge E is a one-cycle pulse that is high in the ``clk``
@@ -531,9 +554,14 @@ ERROR bits 0 and 1         no fixed latency, because the flit waits in the
 Let W be the ``clk_axi`` edge of the handshake of a write that clears a
 flag. The clear takes effect at the ``clk`` edge W+1 and removes the
 flag only if it was set at W-1 or earlier. A flag whose event comes at
-W, W+1 or later stays set. If no other enabled flag is set, ``irq``
-falls at W+2. A read whose address handshake is at ``clk_axi`` edge W+2
-or later returns the flags as left by the clear.
+W, W+1 or later stays set.
+
+A read whose address handshake is at ``clk_axi`` edge H returns the
+registers as they stand after ``clk`` edge H-1, before any write whose
+handshake is also at H. ``irq`` follows IRQ_STATUS, ERROR and
+IRQ_ENABLE one ``clk`` edge after they change. It rises at E+1 for a
+flag set at E, and falls at W+2 after a clear if no other enabled flag
+is set.
 
 The reset-seen flag (STATUS bit 8) is set and cleared in the
 ``clk_axi`` domain. When it is set at the same edge as the handshake of
@@ -542,7 +570,7 @@ a write that clears it, it stays set.
 7.2 Register Map
 ----------------
 
-The registers are listed below.
+The registers are listed below. Bits outside the fields read 0.
 
 =======  ==============  ======  ================================================================
 Offset   Name            Access  Fields
@@ -569,7 +597,8 @@ and stays set after the core's last result until the job's done is
 signalled (section 5.4). IRQ_ENABLE and the reset-seen flag are cleared
 by ``axi_rst_n``. SCALE is not reset, and reads back an unknown value
 until written. The reset-seen flag is set by every ``rst_n`` and by
-power-up, when both resets are asserted.
+power-up, when both resets are asserted. It is also set when
+``axi_rst_n`` ends after ``rst_n``.
 
 8 Core Partition Ports
 ======================
