@@ -402,7 +402,7 @@ Each test of a joined run starts from its own power-up of both resets.
    * - 40
      - The reset-seen flag was said to read 1 once ``clk_axi`` runs
        again, but a read whose handshake is at E0+3, with
-       ``s_axi_arready`` high across the stop, returns the value from
+       ``s_axi_arready`` high across the stop, returns the flag from
        before the reset.
      - minor
      - Fixed in the document. The flag reads 1 for a read whose
