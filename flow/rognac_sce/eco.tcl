@@ -246,6 +246,42 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
     break
   }
 }
+
+# A core output that still misses setup at an output port through a
+# chain of repair buffers loses the chain, and the strong buffer beside
+# the core's pin drives the port. The legalizer scatters such chains
+# along the crowded row channel, so they run back and forth (one of nine
+# buffers spanned 107 um of channel for 36 um of distance).
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+                    -group_path_count 100 -endpoint_path_count 1] {
+  if {![[get_property $path_end endpoint] is_top_level_port]} continue
+  set start ""
+  set chain {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set inst [get_cells -of_objects $pin]
+    if {$start eq ""} {
+      if {![get_property $inst is_macro]} break
+      set start $pin
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects [get_nets -of_objects $pin]]
+    if {![regexp {^BUFx} [get_property $inst ref_name]] || [llength $loads] + [llength $ports] != 1} {
+      set chain {}
+      break
+    }
+    lappend chain [get_full_name $inst]
+  }
+  if {![llength $chain]} continue
+  set net [get_full_name [get_nets -of_objects $start]]
+  if {$net in $port_buffered} continue
+  remove_buffers {*}$chain
+  lappend port_buffered [get_full_name [get_nets -of_objects $start]] $start
+  puts [format "eco: %d chain buffers removed after %s" [llength $chain] [get_full_name $start]]
+}
+
 # ===================================================================
 # Hold buffers
 # ===================================================================
@@ -253,10 +289,7 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
 # Ends that the swaps leave short of hold, such as port inputs whose
 # register is clocked late on its leaf, get delay buffers ahead of the
 # register. Only the new cells move, and only their nets route again.
-# A buffer costs about 20 ps at the slow corner. The hold view here is
-# some 10 ps below sign-off's on the port inputs, so a buffer that would
-# take setup negative is left out.
-set buffer_setup_cost 22
+set trim_margin 3
 set short {}
 foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
                     -group_path_count 100 -endpoint_path_count 1] {
@@ -320,7 +353,7 @@ if {[llength $short] || [llength $resized] || [llength $port_buffered]} {
   foreach pin $short {
     set name [get_full_name $pin]
     for {set tries 0} {$tries < 3 && [get_property $pin slack_min] < $hold_margin} {incr tries} {
-      if {[get_property $pin slack_max] < $buffer_setup_cost} {
+      if {[get_property $pin slack_max] < $trim_margin} {
         puts [format "eco: %s left at %.1f ps of hold to keep setup" $name [get_property $pin slack_min]]
         break
       }
@@ -331,8 +364,51 @@ if {[llength $short] || [llength $resized] || [llength $port_buffered]} {
       set location [lmap value [[sta::sta_to_db_inst [$pin instance]] getLocation] { expr {double($value) / $dbu} }]
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -location $location \
         -buffer_name eco_hold_$buffers -net_name eco_hold_net_$buffers
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set inserted [get_full_name [get_cells -of_objects $driver]]
+      if {![string match eco_hold_* $inserted]} {
+        error "eco.tcl: $name is driven by $inserted, not by the hold buffer just inserted"
+      }
+
+      # A buffer that takes setup under its margin is paid back by the
+      # path's other cells, one flavour faster each from the port on,
+      # until setup has its margin again or hold would fall under the
+      # trim margin. The NoC inputs' window is 10 to 15 ps, and one
+      # buffer costs about 23 ps of setup at SS for 12 ps of hold at FF.
+      # A buffer that leaves setup under the trim margin goes again.
+      if {[get_property $pin slack_max] < $setup_margin} {
+        set traded {}
+        foreach inst [path_cells [find_timing_paths -path_delay max -corner slow -to $pin]] {
+          if {[get_property $pin slack_max] >= $setup_margin} break
+          if {[get_full_name $inst] eq $inserted} continue
+          set master [get_property $inst ref_name]
+          set faster [twin $master [dict get {R L L SL SL ""} [flavour $master]]]
+          if {$faster eq ""} continue
+          swap $inst $faster
+          if {[pin_slack $inst slack_min] < $trim_margin} {
+            replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            incr swaps -1
+            break
+          }
+          lappend traded $inst $master
+        }
+        if {[get_property $pin slack_max] < $trim_margin} {
+          foreach {inst master} $traded {
+            replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            incr swaps -1
+          }
+          remove_buffers $inserted
+          puts [format "eco: %s left at %.1f ps of hold, since a buffer takes setup under the margin" \
+                  $name [get_property $pin slack_min]]
+          break
+        }
+        incr buffers
+        puts [format "eco: hold buffer %s before %s, paid by %d faster cells (setup %.1f, hold %.1f ps)" \
+                $inserted $name [expr {[llength $traded] / 2}] [get_property $pin slack_max] [get_property $pin slack_min]]
+        break
+      }
       incr buffers
-      puts [format "eco: hold buffer eco_hold_%d before %s" [expr {$buffers - 1}] $name]
+      puts [format "eco: hold buffer %s before %s" $inserted $name]
     }
   }
   detailed_placement
