@@ -867,7 +867,7 @@ the testbench change was written.
        shift 38 and the largest products at shifts 39 to 47; the lane is
        tested alone over every shift to 47.
      - Bench ``requant`` and tests/requant_lane_tb.sv (``make
-       eco-test``). Closed.
+       lane-test``). Closed.
    * - 79
      - The ports do not show when a result enters the lanes, so a SCALE
        write during a job can only be judged where no result is in
@@ -877,3 +877,72 @@ the testbench change was written.
        second row, and checks the rows against the old and the new
        entries.
      - Bench ``requant``. Closed for that point of a job.
+
+6 Release 1.4: Top Layout
+=========================
+
+Release 1.4 builds the top anew from release 1.3's RTL (specification,
+section 12). Case 80 was found by reading the top's timing ECO against
+its own comments. Cases 81 to 83 came from the first layouts built with
+the mended ECO (runs t06 to t10, runs/top-06-hold-pass.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 80
+     - The hold pass of the top's timing ECO gave a cell on a hold-short
+       path a faster flavour (SL to R, R to L, L none) where its comment
+       asks for a slower one. A faster cell never costs setup, so the
+       swap always stayed, the endpoint stayed short, and the delay
+       buffers at the end paid its hold back with setup. On release
+       1.2's routed top the pass made 233 cells faster (R to L) and 186
+       slower (SL to R).
+     - moderate
+     - The pass takes the next slower flavour (SL to L, L to R, R none).
+       The other flavour steps of the flow (setup, slew, the clock
+       balance) were read and use the right order.
+     - ECO log of runs t06 and r08: every swap of the hold pass is
+       slower. Closed.
+   * - 81
+     - On the new layout, repair had driven three core scan outputs
+       (``scan_out[11]``, ``[12]`` and ``[37]``) to the south pins
+       through chains of seven to nine buffers, which the legalizer had
+       scattered along the crowded row channel. One chain spanned
+       107 um of channel for 36 um of distance, and the ports missed
+       their 709 ps budget by up to 66 ps in func mode. The ECO's port
+       buffer step did not act, because the core's own net was short.
+     - serious
+     - The ECO removes a buffer chain between a core output and an
+       output port that misses setup, and the strong buffer beside the
+       core's pin drives the port.
+     - Run t07: the three ports keep +11 ps or more. Closed.
+   * - 82
+     - The ECO's delay buffers assumed 22 ps of setup cost at SS. On the
+       NoC inputs a BUFx2 takes 23 to 34 ps, and ``noc_in_flit[49]``
+       ended 5 ps short of setup. Undoing such buffers left hold at
+       -0.5 ps, since the inputs' setup and hold share a window of 10
+       to 15 ps and one buffer is a step of about 23 ps at SS for 12 ps
+       at FF.
+     - serious
+     - A buffer that takes setup under the ECO's margin is paid back by
+       the path's other cells, each one flavour faster, while hold keeps
+       3 ps; where the cells can't pay, the buffer is removed again.
+     - Runs t08 to t10, and sign-off of r08. Closed.
+   * - 83
+     - The new top's tree reaches the clock pins of cores 4 and 5 at 259
+       and 278 ps at SS (cores 0 to 3: 225 to 247 ps), because the tree
+       builder placed the lower row's branch buffer at x = 152 um, 47 um
+       west of where release 1.2's tree had it. The balance, which swaps flavours only, leaves
+       core 5 30 ps after the band at SS. The late cores move the mean
+       arrival, and with it the port reference, later, which narrows
+       the NoC inputs' window.
+     - moderate
+     - None in release 1.4, whose scope keeps the flow's tree. The
+       balance could resize or move branch buffers.
+     - ECO log of runs t06 and r08. Open.

@@ -175,8 +175,8 @@ passed the other way is qualified with the phase so that it acts in one
 ``shift`` the gate is held open by ``test_mode`` and no ``clk_axi`` is
 defined.
 
-The trees are those of release 1.2. The core's tree is that of release
-1.1: six levels of LVT BUFx12 and BUFx8 over 20 um leaves, 223 ps at SS
+The trees are built as in release 1.2. The core's tree is that of
+release 1.1: six levels of LVT BUFx12 and BUFx8 over 20 um leaves, 223 ps at SS
 and 134 ps at FF from its clock pin to the mean register (229.5 and
 137.2 ps with the port driver of the core's constraints, as the run
 records give the core's own insertion).
@@ -571,13 +571,16 @@ register reads 0x5CE0_0101. Positive ties, every value that is not a
 tie, shift 0, shifts of 48 or more, INT32 mode, the scale table and its
 timing, CONFIG and every other behaviour stay as in release 1.2.
 
-Release 1.2 (commit 460c2c9) is the frozen design. Its RTL, testbench,
-model, constraints and scripts stay as released, and make rebuilds its
-databases from them. The change is kept as patches in eco/ (RTL,
-reference model, testbench), which make applies to a copy under the
-build folder, and is made as an ECO on release 1.2's routed top. The
-core partition is not touched, and the top keeps the core's release 1.2
-views.
+In release 1.3 (commit 8c07d24), release 1.2 (commit 460c2c9) is the
+frozen design. Its RTL, testbench, model, constraints and scripts stay
+as released, and make rebuilds its databases from them. The change is
+kept as patches in eco/ (RTL, reference model, testbench), which make
+applies to a copy under the build folder, and is made as an ECO on
+release 1.2's routed top. The core partition is not touched, and the
+top keeps the core's release 1.2 views. Since release 1.4, rtl/, tb/
+and model/ hold the change, and the top is built from them (section
+12); the ECO's scripts, patches and configuration run at commit 8c07d24
+only.
 
 11.2 Lane Stage 3
 -----------------
@@ -695,3 +698,48 @@ setup and hold no lower than +3.6 and +7.5 ps, and at an SLVT share, IR
 drop and power within 1%. The NoC pin order (design review case 67) and
 spare cells (case 68) wait for the next base-layer release, because this
 ECO freezes pins and placement.
+
+12 Release 1.4: Top Layout
+==========================
+
+12.1 Scope
+----------
+
+Release 1.4 builds the top anew from release 1.3's RTL, testbench and
+reference model, with the hold pass of the top's timing ECO mended
+(design review, case 80). The function and the ID value (0x5CE0_0101)
+are release 1.3's. The outline, the pins and their order, the floorplan,
+the constraints and the power grid are unchanged, and the core partition
+keeps its layout and views. The NoC pin order and spare cells (design
+review, cases 67 and 68) are not part of this release.
+
+12.2 Timing ECO on the Routed Top
+---------------------------------
+
+The ECO works on the routed and extracted top with both corners loaded
+and the port budget references of each corner's own session. It swaps
+flavours where it can, since a swap keeps footprint and wires, and
+places and routes only the cells that it adds. Its steps are:
+
+1. The clock balance of section 5.1.
+2. Setup at SS: cells on late paths take SLVT, kept where every hold
+   path through the cell keeps 6 ps.
+3. Hold at FF: cells on early paths take the next slower flavour (SLVT
+   to LVT, LVT to RVT), kept where every setup path through the cell
+   keeps 6 ps.
+4. Slew at SS: drivers of slow transitions take SLVT, then a larger
+   buffer.
+5. Core outputs: where a path that misses setup leaves a core output on
+   a net of more than 20 fF, or reaches an output port through a chain
+   of repair buffers, the chain is removed and a BUFx6f beside the
+   core's pin drives the net.
+6. Delay buffers: an endpoint still short of 6 ps of hold gets a BUFx2
+   ahead of its register. Where the buffer takes setup under 6 ps, the
+   path's other cells take one flavour faster each, from the port on,
+   as long as hold keeps 3 ps. A buffer that leaves setup under 3 ps is
+   removed again.
+
+The NoC inputs' setup and hold share one window (section 5.1), 10 to
+15 ps wide on the layout of release 1.4, while a delay buffer is a step
+of about 23 ps at SS for 12 ps at FF. The flavour swaps of step 6 are
+the finer steps within that window.
