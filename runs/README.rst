@@ -45,6 +45,11 @@ e02  top ECO   none     eco       +3.66     0         +7.60      0    none      
 p01  top ECO   none     partial   +3.66 S   0 S       +6.00 S    n/a  n/a           frozen failed (fillers)
 e03  top ECO   98eb325  eco       +3.66     0         +7.60      0    none          766 added, 583 removed
 r07  core+ECO  8c07d24  release   +3.80 S   0 S       +7.48 S    0    none          release 1.3, hand-off
+t06  top       7fa26dd  final     -65.87    -157.0    +1.33      n/a  n/a           hold pass mended
+t07  top       none     final     -2.19     -2.19     +1.27      n/a  n/a           buffer chains removed
+t08  top       none     final     +4.39     0         -0.49      n/a  n/a           costly buffers undone
+t09  top       none     slack     +2.0 S    0 S       +4.6 S     n/a  n/a           buffers paid by swaps
+t10  top       331c364  slack     +4.4 S    0 S       +3.5 S     n/a  n/a           swaps to 6 ps of setup
 ===  ========  =======  ========  ========  ========  =========  ===  ============  =========================
 
 The records are:
@@ -120,6 +125,11 @@ The records are:
   handoff`` on release 1.3 from a clean checkout; SIGNOFF PASS for both,
   every own check passes on the ECO'd top, the start equal to release
   1.2 byte for byte, and the before-and-after table against release 1.2)
+* t06 to t10: ``top-06-hold-pass.rst`` (the top built from release
+  1.3's RTL with the hold pass mended, then the ECO's buffer chains and
+  delay buffers; slack of t06 to t08 from the flow's final report in
+  func mode, of t09 and t10 from sign-off's slack and electrical checks,
+  hold the worst of both modes)
 
 The flows of runs k01 to k06 stand on the branches clock-a1, clock-a2,
 clock-a3, clock-a5, clock-a7 and clock-a12 of this repository, as their
