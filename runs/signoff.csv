@@ -3,22 +3,23 @@ rognac_sce,bench_cycles,9823
 rognac_sce,bench_macs_per_cycle,31.99
 rognac_sce,bench_pointwise_int32_results_per_cycle,0.5
 rognac_sce,bench_pointwise_results_per_cycle,1.002
+rognac_sce,bench_requant_negative_ties,6192
 rognac_sce,bench_stream_broadcast_flits_per_cycle,1
 rognac_sce,bench_stream_flits_per_cycle,1
 rognac_sce,bench_stride2_cycles_per_pixel,36.01
-rognac_sce,cell_area_um2,8163.36
+rognac_sce,cell_area_um2,8151.53
 rognac_sce,core_area_um2,105019
 rognac_sce,die_area_um2,192083
 rognac_sce,excepted_endpoints,216
 rognac_sce,exceptions,12
-rognac_sce,hold_slack_ns,0.007504
+rognac_sce,hold_slack_ns,0.003488
 rognac_sce,max_delays_ns,5.709
 rognac_sce,period_ns,0.709
-rognac_sce,power_mw,640.396
-rognac_sce,setup_slack_ns,0.003619
-rognac_sce,synth_cells,35475
+rognac_sce,power_mw,640.155
+rognac_sce,setup_slack_ns,0.004431
+rognac_sce,synth_cells,35712
 rognac_sce,timed_endpoints,45006
-rognac_sce,wire_length_um,842259
+rognac_sce,wire_length_um,867189
 rognac_sce_eco,bench_cycles,9823
 rognac_sce_eco,bench_macs_per_cycle,31.99
 rognac_sce_eco,bench_pointwise_int32_results_per_cycle,0.5
@@ -44,6 +45,7 @@ sce_core,bench_cycles,9823
 sce_core,bench_macs_per_cycle,31.99
 sce_core,bench_pointwise_int32_results_per_cycle,0.5
 sce_core,bench_pointwise_results_per_cycle,1.002
+sce_core,bench_requant_negative_ties,6192
 sce_core,bench_stream_broadcast_flits_per_cycle,1
 sce_core,bench_stream_flits_per_cycle,1
 sce_core,bench_stride2_cycles_per_pixel,36.01
