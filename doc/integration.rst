@@ -69,8 +69,8 @@ sce_core     147.312 x 178.47 um    26,291 um2    every instance in R0
 --------
 
 The pins are placed by side as listed below, as the routed DEF of the
-release runs (releases 1.0, 1.1 and 1.2, commits f838f0f, 8694ba4 and
-460c2c9) give them; the pins are the same in all three (section 9.1). Every signal pin is
+release runs (releases 1.0 to 1.4) give them; the pins are the same in
+all of them (sections 9.1, 10.2 and 11.2). Every signal pin is
 0.024 um wide and reaches 0.084 um into the die on the layer given, and
 neighbouring pins stand at least 0.096 um apart.
 
@@ -137,8 +137,8 @@ add. The chip's own drop comes on top of it.
 Level          Share         Sign-off reading
 =============  ============  ==========================
 sce_core       1.5%          0.85% (5.96 mV), VDD; VSS 0.78%
-rognac_sce     1.5%          1.20% (8.39 mV), VDD; VSS 0.86%
-cluster        3.0%          2.05%
+rognac_sce     1.5%          1.22% (8.56 mV), VDD; VSS 0.85%
+cluster        3.0%          2.07%
 =============  ============  ==========================
 
 3.3 Workload Power
@@ -155,15 +155,15 @@ Part                   Power       Density           Notes
 =====================  ==========  ================  =========================================
 one core               102.3 mW    3.89 W/mm2        80.5 mW of it SRAM, estimate
 six cores              613.7 mW                      estimate
-top logic and tree     26.7 mW
-cluster                640.4 mW    3.33 W/mm2        over the die, estimate
+top logic and tree     26.5 mW
+cluster                640.2 mW    3.33 W/mm2        over the die, estimate
 =====================  ==========  ================  =========================================
 
 The densities are taken over the routed outlines of section 2.1
-(102.3 mW / 26,291 um2 and 640.4 mW / 192,083 um2), from the sign-off
-run of release 1.2 (run r06, commit 460c2c9); its IR readings are those
-of section 3.2. Release 1.1 read 641.1 mW for the cluster and 27.5 mW
-for the top, and 1.29% (VDD) and 0.91% (VSS) of drop at the top. The
+(102.3 mW / 26,291 um2 and 640.2 mW / 192,083 um2), from the sign-off
+run of release 1.4 (run r08, commit 15f5dc8); its IR readings are those
+of section 3.2. The figures of earlier releases are given in sections
+9.5, 10.4 and 11.6. The
 cores draw 96% of the power on 82% of the die, so the bumps over the
 two core rows carry most of the current.
 
@@ -184,25 +184,25 @@ late arrival. The SRAMs and clock gates are not counted.
 =======  ========  ========  =========  ========  ========  ========
 Corner   Clock     Level     Registers  Minimum   Mean      Maximum
 =======  ========  ========  =========  ========  ========  ========
-SS       clk       cores        43,236     421.1     437.0     451.6
-SS       clk       top           8,837     400.8     434.0     449.1
-SS       clk_axi   top           1,473     433.2     438.3     447.0
-TT       clk       cores        43,236     313.8     326.4     343.9
-TT       clk       top           8,837     303.3     322.5     336.1
-TT       clk_axi   top           1,473     321.2     325.2     331.6
-FF       clk       cores        43,236     250.2     263.7     282.3
-FF       clk       top           8,837     248.3     260.7     273.1
-FF       clk_axi   top           1,473     258.5     262.2     267.3
+SS       clk       cores        43,236     431.7     463.1     499.3
+SS       clk       top           8,837     442.9     455.2     531.6
+SS       clk_axi   top           1,473     451.8     457.2     462.1
+TT       clk       cores        43,236     313.6     350.1     390.8
+TT       clk       top           8,837     322.2     333.7     410.2
+TT       clk_axi   top           1,473     329.3     333.4     337.3
+FF       clk       cores        43,236     245.3     285.8     329.1
+FF       clk       top           8,837     254.2     265.9     339.8
+FF       clk_axi   top           1,473     261.1     264.6     267.9
 =======  ========  ========  =========  ========  ========  ========
 
-The values in ps come from run r06 of release 1.2, commit
-460c2c9904b53e0e9d32584af041615d94630671. They are taken on the top's
+The values in ps come from the hand-off of release 1.4 (run r08,
+commit 15f5dc8b7bff2629f107f509e0cdffe3f246c74b). They are taken on the top's
 own extraction and the core's SPEF. ``make handoff-clock`` rewrites
 ``reports/clock_insertion.txt``, whose ``INSERTION`` lines hold exactly
 these columns. Over all 52,073 register clock pins of ``clk`` the
-insertion delay is 400.8 to 451.6 ps (mean 436.5) at SS, 303.3 to
-343.9 ps (325.8) at TT and 248.3 to 282.3 ps (263.2) at FF. Release
-1.1's figures are given in section 9.
+insertion delay is 431.7 to 531.6 ps (mean 461.8) at SS, 313.6 to
+410.2 ps (347.3) at TT and 245.3 to 339.8 ps (282.4) at FF. The
+figures of earlier releases are given in sections 9 and 11.
 
 4.2 Port Budget Reference
 -------------------------
@@ -221,10 +221,10 @@ below, in ps.
 =======  ========  ================================================================  ========  ========
 Clock    Corner    Reference register clock pin                                         Early      Late
 =======  ========  ================================================================  ========  ========
-clk      SS        ``u_collect.gen_lane[2].u_lane.upper_mask_2[15]$_DFF_P_/CLK``        405.4     462.7
-clk      FF        ``u_collect.gen_buffer[5].u_buffer.entry[149]$_DFFE_PP_/CLK``        244.7     276.7
-clk_axi  SS        ``u_regs.gen_scale[57].value[10]$_DFFE_PP_/CLK``                     408.1     468.6
-clk_axi  FF        ``u_regs.gen_scale[24].value[0]$_DFFE_PP_/CLK``                      244.1     280.3
+clk      SS        ``u_distrib.wr_data[715]$_DFF_P_/CLK``                               425.7     484.6
+clk      FF        ``u_collect.gen_buffer[3].u_buffer.entry[65]$_DFFE_PP_/CLK``         249.1     282.7
+clk_axi  SS        ``u_regs.gen_scale[18].value[20]$_DFFE_PP_/CLK``                     425.0     489.3
+clk_axi  FF        ``u_regs.gen_scale[44].value[18]$_DFFE_PP_/CLK``                     246.1     283.0
 =======  ========  ================================================================  ========  ========
 
 The timer adds the late arrival to -max budgets and the early arrival
@@ -233,8 +233,8 @@ arrival in every -max value and the FF early arrival in every -min
 value, added to input delays and subtracted from output delays. The
 budgets of ``clk_axi`` are marked ``-source_latency_included``, since
 the arrival already holds the path from ``clk`` to the divider's gate.
-Its outputs also take the spread of the arrival at the gate (36.8 ps at
-SS, 21.9 ps at FF; release 1.1: 43.2 and 22.3 ps), because the timer credits the outputs of a
+Its outputs also take the spread of the arrival at the gate (39.1 ps at
+SS, 22.4 ps at FF; release 1.3: 36.8 and 21.9 ps), because the timer credits the outputs of a
 generated clock with that much clock reconvergence pessimism, which
 the reference pin never got. The hand-off constraints reproduce the
 slack of the project's constraints for setup at SS and hold at FF
@@ -339,9 +339,9 @@ the README and in signoff/pending. The SRAM timing and power of
 sections 1 and 3.3 remain estimates until the SRAM views have their own
 corners.
 
-Two findings wait for the next base-layer release, because release 1.3
-is an ECO that keeps every pin and every placed cell of release 1.2
-(design review, cases 67 and 68). The NoC flit buses keep the pin order
+Two findings wait for a release that may change the pinout (design
+review, cases 67 and 68). Release 1.4 builds every layer of the top,
+but keeps the pins of release 1.1 and adds no cells beyond the flow's. The NoC flit buses keep the pin order
 of release 1.1, in which 135 of the 255 neighbouring pairs of
 ``noc_in_flit`` and 62 of the 127 of ``noc_out_flit`` step down in bit
 index along the north edge, so a router channel that arrives in bit
@@ -545,3 +545,127 @@ the difference comes from the reference register of section 4.2 (design
 review, case 77). The cluster draws 640.4 mW at the workload, as in
 release 1.2, and the top's static drop is 1.20% on VDD and 0.86% on
 VSS, unchanged.
+
+11 Changes from Release 1.3
+===========================
+
+Release 1.4 builds the top's layout anew from release 1.3's RTL, with
+the top's timing ECO mended (specification, section 12). The function
+and every view of the core partition are unchanged. The figures below
+compare the hand-off of release 1.4 (run r08) with that of release 1.3,
+which was built again from a fresh clone of commit 8c07d24 for this
+comparison and gave the same clock insertion report as release run
+r07.
+
+11.1 Function
+-------------
+
+Nothing changed: the rounding, the ID value 0x5CE0_0101, the
+registers, packets, resets and scan chains are release 1.3's.
+
+11.2 What Did Not Change
+------------------------
+
+* The outline (469.584 x 409.05 um) and every pin: the 611 PIN
+  statements of the two abstracts are identical.
+* The core partition: its LEF, Liberty models, netlist and SPEF are
+  identical files.
+* The constraints and the port budgets of section 4.3.
+
+11.3 Clock Insertion Delay
+--------------------------
+
+The top's tree is a new one, built by the same steps as release 1.2's.
+It reaches the clock pins of cores 4 and 5 later than the others (design
+review, case 83), so the cores' mean moved later, most of all at FF.
+The mean insertion delay from the ``clk`` pin, in ps, is listed below.
+
+=======  ========  ===============  ===============  ===============
+Corner   Clock     Level            Release 1.3      Release 1.4
+=======  ========  ===============  ===============  ===============
+SS       clk       cores            437.0            463.1
+SS       clk       top              434.1            455.2
+SS       clk_axi   top              438.5            457.2
+TT       clk       cores            326.4            350.1
+TT       clk       top              322.5            333.7
+TT       clk_axi   top              325.3            333.4
+FF       clk       cores            263.7            285.8
+FF       clk       top              260.7            265.9
+FF       clk_axi   top              262.3            264.6
+=======  ========  ===============  ===============  ===============
+
+A chip tree balanced to release 1.3 reaches the cluster's registers
+about 25 ps early at SS and 19 ps early at FF, and must be balanced
+again to the figures of section 4.1. The spread over all registers of
+``clk`` grew from 51 to 100 ps at SS and from 34 to 95 ps at FF.
+
+11.4 Port Timing
+----------------
+
+The port budgets are unchanged, but they count from the reference
+register's arrival (section 4.2), which moved with the tree, so every
+delay of the hand-off constraints changed, as listed below in ps.
+
+==========================  =====================  ===========  ===========
+Ports                       Hand-off constraint    Release 1.3  Release 1.4
+==========================  =====================  ===========  ===========
+noc inputs                  input delay -max       923.509      945.595
+noc inputs                  input delay -min       244.653      249.149
+noc outputs                 output delay -max      -1.509       -23.595
+noc outputs                 output delay -min      -244.653     -249.149
+s_axi inputs                input delay -max       1108.252     1127.349
+s_axi inputs                input delay -min       244.186      246.122
+s_axi outputs               output delay -max      204.545      187.794
+s_axi outputs               output delay -min      -266.107     -268.552
+irq, axi_clk_phase          output delay -max      -142.509     -164.595
+irq, axi_clk_phase          output delay -min      -244.653     -249.149
+scan_in, scan_out (shift)   delay -max, +/-        461.855      484.683
+scan_in, scan_out (shift)   delay -min, +/-        244.928      249.481
+==========================  =====================  ===========  ===========
+
+11.5 Liberty Arcs
+-----------------
+
+The worst arc of each port group is listed below where it changed by
+more than 0.5 ps, in ps, as ``scripts/liberty_arcs.py`` reads the two
+releases' models at a clock transition of 20 ps, an input transition of
+20 ps and a load of 10 fF.
+
+.. table generated by scripts/liberty_arcs.py (rognac_sce_slow.lib and rognac_sce_fast.lib, release 1.3 against release 1.4)
+
+==========================  ========  ==========  ==========  ==========  ==========
+Ports                       Arc       SS, 1.3     SS, 1.4     FF, 1.3     FF, 1.4
+==========================  ========  ==========  ==========  ==========  ==========
+noc inputs                  setup     -219.9      -243.3      -146.5      -157.7
+noc inputs                  hold      344.4       409.0       222.7       236.5
+noc outputs                 c2q max   582.7       608.9       344.2       347.7
+noc outputs                 c2q min   514.6       544.1       310.2       322.2
+s_axi inputs                setup     77.1        100.2       -1.7        6.1
+s_axi inputs                hold      331.6       337.0       212.2       207.5
+s_axi outputs               c2q max   700.9       707.8       393.2       378.0
+s_axi outputs               c2q min   562.6       580.7       326.6       328.5
+irq, axi_clk_phase          c2q max   612.9       645.0       350.7       356.3
+irq, axi_clk_phase          c2q min   581.4       610.6       337.4       341.8
+scan_in                     setup     96.3        101.7       68.8        -1.2
+scan_out                    c2q max   815.2       841.5       482.7       534.6
+scan_out                    c2q min   574.9       583.5       344.5       338.9
+other inputs                setup     -311.6      -310.4      -200.6      -192.1
+clk                         tree min  376.4       404.2       239.4       234.2
+clk                         tree max  452.2       513.6       287.8       335.5
+==========================  ========  ==========  ==========  ==========  ==========
+
+The NoC inputs must now hold their data 13.8 ps longer at FF (65 ps at
+SS) and may arrive 11 to 23 ps later for setup, and the outputs come up
+to 32 ps later at SS. The AXI inputs need their data 23 ps earlier at
+SS. A chip that timed release 1.3 with its models must read the release
+1.4 models again; the chip's hold at the NoC inputs at FF is the figure
+most likely to need repair.
+
+11.6 Timing, Power and IR Drop
+------------------------------
+
+Sign-off reads +4.43 ps of setup (func, SS; release 1.3: +3.80 ps at
+the NoC inputs) and +5.27 ps of hold in func mode and +3.49 ps in shift
+mode at FF (+7.48 and +7.64 ps), both at the NoC inputs. The cluster
+draws 640.2 mW at the workload (640.4 mW), and the top's static drop is
+1.22% on VDD and 0.85% on VSS (1.20% and 0.86%).

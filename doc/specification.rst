@@ -535,9 +535,9 @@ from bumps every 50 um per rail. Each bump pad (16 um) lands on the M9
 straps of its net that it covers. The M9 straps alone are too thin to
 spread that current (0.4 ohm a square), so M8 crosses the cores as a
 mesh and every M7 strap lands on each core M6 pin that it crosses, six
-V6 cuts at each crossing. Sign-off reads a drop of 1.09% (VDD) and
-0.81% (VSS) at the top, with each core drawing its own 102.3 mW, and
-0.85% inside the core.
+V6 cuts at each crossing. Sign-off reads a drop of 1.22% (VDD) and
+0.85% (VSS) at the top of release 1.4 (run r08), with each core drawing
+its own 102.3 mW, and 0.85% inside the core.
 
 10 Verification and Sign-off
 ============================
