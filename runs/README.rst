@@ -50,6 +50,7 @@ t07  top       none     final     -2.19     -2.19     +1.27      n/a  n/a       
 t08  top       none     final     +4.39     0         -0.49      n/a  n/a           costly buffers undone
 t09  top       none     slack     +2.0 S    0 S       +4.6 S     n/a  n/a           buffers paid by swaps
 t10  top       331c364  slack     +4.4 S    0 S       +3.5 S     n/a  n/a           swaps to 6 ps of setup
+r08  both      15f5dc8  release   +4.43 S   0 S       +3.49 S    0    none          release 1.4, hand-off
 ===  ========  =======  ========  ========  ========  =========  ===  ============  =========================
 
 The records are:
@@ -130,6 +131,10 @@ The records are:
   delay buffers; slack of t06 to t08 from the flow's final report in
   func mode, of t09 and t10 from sign-off's slack and electrical checks,
   hold the worst of both modes)
+* r08: ``release-1.4.rst`` (``make signoff``, ``signoff run --release``
+  at both levels and ``make handoff`` on release 1.4 from a clean
+  checkout; the top built from release 1.3's RTL, the before-and-after
+  table against release 1.3)
 
 The flows of runs k01 to k06 stand on the branches clock-a1, clock-a2,
 clock-a3, clock-a5, clock-a7 and clock-a12 of this repository, as their
@@ -138,4 +143,4 @@ records name them, and were not merged into main.
 ``signoff.csv`` holds the figures that the sign-off command recorded
 for each level and for the ECO's configuration, and ``excerpts/`` the
 verdict lines of the latest whole runs (r06 for release 1.2, r07 for
-release 1.3).
+release 1.3, r08 for release 1.4).
