@@ -187,8 +187,9 @@ alike between the corners. In release 1.1 the tree builder chose RVT
 buffers for the band, whose tree scaled by 1.82 from FF to SS against
 the core's 1.66, and the cores' registers lay 12 ps after the band's at
 FF while the two were balanced at SS. The tree reaches the core clock
-pins after 215 to 226 ps at SS (late arrival), and clocks the band with
-the cores' registers through the core's timing view.
+pins after 225 to 278 ps at SS (late arrival), cores 4 and 5 the latest
+(design review, case 83), and clocks the band with the cores' registers
+through the core's timing view.
 
 On the routed top, the ECO balances band and cores at SS by flavour
 swaps, which keep footprint and routing:
